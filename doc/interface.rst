@@ -44,7 +44,8 @@ Each reset is synchronized by two flip-flops of its own clock, for assertion
 and for release alike, so every flip-flop behind it enters and leaves reset at
 one edge. A reset therefore takes effect at the second rising edge of its clock
 after the pin falls, and ends at the second rising edge after it rises. The
-clock must run while a reset is asserted. ``tap_trst_n`` resets the TAP
+clock must run while a reset is asserted, and a reset pulse must span at least
+two rising edges of its clock. ``tap_trst_n`` resets the TAP
 directly and asynchronously, as IEEE 1149.1 requires.
 
 Every ready output of a domain is low while that domain is in reset, and is
@@ -62,10 +63,12 @@ state.
      - Caches, slots, pending buffer, forward credits, command in progress,
        configuration registers and counters, BIST state
      - ``msi_ready``, ``cmd_ready``, ``res_ready``, ``mreq_valid`` and
-       ``fwd_active`` are low. After release they stay low until
+       ``fwd_active`` are low. After release the first four stay low until
        ``mrsp_idle`` has been seen high; responses that arrive before that are
        accepted and dropped. ``fwd_active`` rises one cycle after release, with
        no credits. AXI transfers are not accepted while the core is in reset.
+       A residency update in progress is lost with no acknowledgement, and the
+       vPE entry may hold some of its writes.
    * - ``reg_rst_n``
      - The AXI transaction in progress, which gets no response
      - AXI ready outputs are low. A register access already passed to the
@@ -106,8 +109,9 @@ Interrupt ingress
 Device IDs are 20 bits and event IDs 16 bits. An MSI whose device ID has a bit
 set above bit 19, or whose event ID has a bit set above bit 15, is dropped and
 counted in ``RANGE_DROPS``. ``msi_ready`` is low while ``CTRL.ENABLE`` is 0,
-during a SYNC command, while BIST drains or runs, and while the slice runs out
-of free translation slots. With every table entry cached and credits
+during a SYNC command, while BIST drains or runs, while the slice runs out
+of free translation slots, and for single cycles that make room for cache
+fills and for translations that are started again. With every table entry cached and credits
 available, one MSI is taken every cycle.
 
 Translation
@@ -269,7 +273,9 @@ Residency link
 Updates are applied one at a time in arrival order. The slice is the only
 writer of the vPE table's resident, doorbell rung and table awaited bytes and
 of the redistributor ID while it runs; it writes each with a byte-enabled
-write of its own bytes. An update that the vPE's state in memory does not
+write of its own bytes. The acknowledgement goes to the
+redistributor named in the update, which is not compared with the vPE entry.
+An update that the vPE's state in memory does not
 expect is a protocol error: it is counted in ``PROTOCOL_ERRORS`` and changes
 nothing, and no acknowledgement is sent.
 
@@ -443,42 +449,42 @@ cycle, the write is done first.
      - bits 15:0 vPE table base address bits 47:32
    * - 0x020
      - ``FORWARDED``
-     - RW1C
+     - RW, write clears
      - 0
      - Interrupt messages sent
    * - 0x024
      - ``PENDED``
-     - RW1C
+     - RW, write clears
      - 0
      - Translations handed to the pending buffer
    * - 0x028
      - ``DOORBELLS``
-     - RW1C
+     - RW, write clears
      - 0
      - Doorbell messages sent
    * - 0x02C
      - ``RANGE_DROPS``
-     - RW1C
+     - RW, write clears
      - 0
      - MSIs dropped for an ID out of range
    * - 0x030
      - ``UNMAPPED``
-     - RW1C
+     - RW, write clears
      - 0
      - Translations dropped for an invalid or unmapped entry
    * - 0x034
      - ``MEM_ERRORS``
-     - RW1C
+     - RW, write clears
      - 0
      - Memory responses with ``mrsp_error``
    * - 0x038
      - ``PROTOCOL_ERRORS``
-     - RW1C
+     - RW, write clears
      - 0
      - Residency updates that the vPE's state does not expect
    * - 0x03C
      - ``CMD_ERRORS``
-     - RW1C
+     - RW, write clears
      - 0
      - Commands completed with an error
 
@@ -523,7 +529,7 @@ listed select ``BYPASS``.
      - Data register
    * - 0001
      - ``IDCODE``
-     - 32 bits, 0x00000001 unless set at integration
+     - 32 bits, 0x00000001
    * - 1000
      - ``BIST_CTRL``
      - 1 bit, start

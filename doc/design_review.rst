@@ -1,0 +1,205 @@
+Fujairah-ITS design review
+==========================
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it and worked each finding through the design as a concrete case. A first
+review found DR-01 to DR-14, and a second review of the fixed plan found R2-1
+to R2-6. A high severity means a lost or wrong interrupt, a hang, or a port
+that misbehaves, and a medium one a missed latency, throughput, size or
+layout target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With one slot free, three device misses taken on successive edges leave
+       the second and third without a slot, and an invalidate-all with every
+       slot busy kills pipeline entries that have none.
+     - high
+     - Every entry in S0 to S5 holds a reserved slot, and ``msi_ready`` is
+       high only while the free slots exceed the reserved entries.
+     - Pipeline model, ``+test=miss`` (slots full with misses back to back,
+       then invalidate-all while they are busy)
+   * - DR-02
+     - An entry takes a forward credit at S4 and is killed before S5, so the
+       credit never returns, and the forward link stops after as many kills
+       as credits.
+     - high
+     - A credit is taken at the edge that loads the forward register, so a
+       killed entry never holds one.
+     - Pipeline model (credit conservation), ``+test=residency``
+   * - DR-03
+     - After a core reset alone, the response to a request sent before the
+       reset arrives under a reused tag and fills the device cache with
+       another device's ITT base, and no reset value of the credit counter is
+       right both with and without messages in flight.
+     - high
+     - After a core reset the new-work ports stay closed and no request is
+       issued until ``mrsp_idle`` is seen, earlier responses are dropped,
+       credits restart from zero and ``fwd_active`` has the redistributors
+       grant afresh.
+     - ``+test=core_reset``
+   * - DR-04
+     - With ``tap_trst_n`` low and ``tap_tck`` stopped the BIST start bit is
+       unknown, and a core reset asserted just before an edge leaves
+       ``res_ready`` high at that edge while the logic behind it enters reset.
+     - high
+     - The TAP resets asynchronously on ``tap_trst_n``, and each ready output
+       is a flip-flop gated by its domain's synchronized reset (as refined by
+       R2-6).
+     - Four-state reset simulation, ``+test=core_reset``,
+       ``+test=reg_reset``, ``+test=tap_reset``
+   * - DR-05
+     - BIST started in mid-traffic overwrites a dirty pending line whose
+       doorbell was already rung, and entries in S1 to S4 read BIST data.
+     - high
+     - BIST entry drains the slice first and writes back every dirty line.
+       Every valid bit and line tag is cleared before the ports reopen.
+     - ``+test=bist`` (started through the TAP in mid-traffic with dirty
+       lines), ``+test=drain``
+   * - DR-06
+     - An interrupt for V forwarded before V was descheduled reaches R1 after
+       R1 has written V's table, and R1 can only drop it or race the slice's
+       write-back of the same line.
+     - high
+     - Descheduling is a handshake. The acknowledgement follows every
+       interrupt for V already forwarded, R1 writes the table after it and
+       sends table written, and only then does the slice fetch and merge V's
+       lines.
+     - Message model, ``+test=residency``
+   * - DR-07
+     - V is made resident while a fetch, an eviction write or a
+       read-modify-write for V is in flight, the acknowledgement goes out
+       early, and R2 reads a table without the bit.
+     - high
+     - Before the resident acknowledgement the buffer finishes every accepted
+       set for V, merges and writes back every line of V and waits for every
+       response, eviction writes included.
+     - Message model, ``+test=residency``
+   * - DR-08
+     - A clean line of V kept after a resident flush is hit by a pend in V's
+       next non-resident period and written back over the bits that R2 wrote.
+     - high
+     - Every line of V is dropped in the resident flush once its write
+       response has returned.
+     - Message model, ``+test=residency`` (two non-resident periods of one
+       vPE)
+   * - DR-09
+     - Two pends for non-resident V on successive edges both read doorbell
+       rung 0 and both ring, and a rung write built from the cached copy can
+       restore a stale resident bit.
+     - high
+     - The command unit is the only writer of vPE state and takes one update
+       at a time. It reads the entry from memory, writes only its own bytes
+       and drives the vPE key at that write, and every entry it kills walks
+       the entry again.
+     - Pipeline model, ``+test=residency`` (pends to one vPE back to back
+       with a residency update between them)
+   * - DR-10
+     - Back-to-back misses for one device and event each walk and fill, so
+       one set holds the same tag twice, and a busy event fills every slot
+       with duplicates.
+     - medium
+     - A miss whose key is being walked parks on that slot and replays after
+       the fill. An entry that read the valid bits just before a fill replays
+       instead of walking. The caches assert that no fill duplicates a tag.
+     - Pipeline model (no duplicate tags), ``+test=miss`` (repeated misses
+       to one key, miss throughput)
+   * - DR-11
+     - A facing pair of 256x64 ways draws 6 mW over 1,824 um2 (3.3 W/mm2),
+       and scaling the reference drop to that density gives 5.6% against the
+       limit of 2.4%.
+     - high
+     - The macro row spans the whole length. M8 and M9 carry only power and
+       are densest over the row, and the bump pads are modelled as sources on
+       the straps under them. Static IR is estimated with macro current at
+       the first floorplan, before the outline is frozen.
+     - Will be covered by the IR estimate at the first floorplan, recorded in
+       ``runs/``, and then by the sign-off IR check on the heavier workload
+   * - DR-12
+     - A hit in S0 waits behind a device fill, a translation fill and a
+       residency fill and loads the forward register at edge 8.
+     - medium
+     - Fills take a bubble made at the ingress one or three cycles ahead, so
+       no loaded translation is delayed.
+     - ``+test=mixed`` (``hit_latency_cycles`` at most 7)
+   * - DR-13
+     - Five hold buffers on each of about 1,000 macro inputs add about 5,000
+       cells and 100 to 125 ps to every path into a macro after the
+       placement gate, and a slot count chosen from synthesis lands near
+       56,000 placed cells.
+     - medium
+     - The cell count is judged as placed, with tree and hold buffers.
+       ``SLOT_COUNT`` is checked again at the first full pass, the channels
+       are sized for the buffers, and paths into macros keep 150 ps at
+       placement.
+     - Will be covered by the placed and routed cell counts and the placed
+       timing of macro paths at the first full pass, recorded in ``runs/``
+   * - DR-14
+     - With an arbitrary index hash a translation entry needs a 36-bit tag
+       besides its vINTID and vPE ID, 68 bits in a 64-bit way.
+     - medium
+     - Translation index ``event[7:0] ^ device[7:0]`` with tag
+       ``device[19:0]`` and ``event[15:8]`` (60 bits), residency index
+       ``vpe[6:0]`` with a 16-bit redistributor ID.
+     - Entry layouts in *Fujairah-ITS specification*, "Memories",
+       ``+test=mixed`` (cold keys crowded into a few sets)
+   * - R2-1
+     - Two of the four slices fetch, merge and write back the same pending
+       line of one vPE, and one slice's bit is lost.
+     - high
+     - Each slice has its own vPE table and pending tables, and the
+       redistributor completes every handshake with all four slices and
+       combines their tables.
+     - Assertion in the testbench's memory model, in every run, that the
+       slice writes only inside the pending tables its own vPE entries name.
+       The four-slice case cannot run on one slice and is not tested. The
+       rule is given to chip integration in *Fujairah-ITS integration
+       notes*, "Four slices".
+   * - R2-2
+     - Between the descheduled acknowledgement and table written, V's
+       residency cache entry is evicted, and a walk then fetches and writes
+       back V's line under the redistributor.
+     - high
+     - Table awaited is kept in byte 2 of the vPE entry and bit 63 of the
+       residency cache entry, set before the descheduled acknowledgement and
+       cleared on table written.
+     - ``+test=residency``
+   * - R2-3
+     - A doorbell request taken late sets doorbell rung after V has become
+       resident, so V's next non-resident period gets no doorbell.
+     - high
+     - The command unit reads the vPE entry when it takes a doorbell request
+       and drops the request if V is resident or already rung.
+     - ``+test=residency``
+   * - R2-4
+     - A slot parked on a walking slot waits forever when that slot is
+       killed or ends its walk without a fill.
+     - high
+     - Every parked slot replays when the slot it waits on fills, is killed
+       or ends without a fill.
+     - ``+test=invalidate`` (a parked translation whose walking slot is
+       killed by an invalidation), pipeline model
+   * - R2-5
+     - A BIST drain closes the residency port while a pending line waits for
+       table written, so the line is never written back and the drain hangs.
+     - high
+     - The residency port stays open during the drain while any line waits
+       for table written.
+     - ``+test=drain``
+   * - R2-6
+     - An asynchronous reset assertion reaches synchronous logic, and the
+       ready outputs seen by live neighbours, without timing, so part of the
+       logic can enter reset an edge later than the rest.
+     - high
+     - Each reset is synchronized by two flip-flops of its clock for
+       assertion and release, and the ready outputs are flip-flops gated by
+       that output. A port closes at the edge where its logic enters reset,
+       two edges after the pin falls.
+     - ``+test=core_reset``, ``+test=reg_reset``, sign-off crossings check
