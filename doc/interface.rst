@@ -48,10 +48,12 @@ clock must run while a reset is asserted, and a reset pulse must span at least
 two rising edges of its clock. ``tap_trst_n`` resets the TAP
 directly and asynchronously, as IEEE 1149.1 requires.
 
-Every ready output of a domain is low while that domain is in reset, and is
-driven from a flip-flop, so a port closes at the edge where its logic enters
-reset. A transfer accepted at that edge or before is lost with the rest of the
-state.
+Every ready output of a domain is low while that domain is in reset. It is a
+flip-flop gated by the synchronized reset, which is itself a flip-flop, so a
+port closes at the edge where its logic enters reset. A transfer accepted
+before that edge is lost with the rest of the state. The AXI ready outputs
+also close at the first ``reg_clk`` edge after the core enters reset, and an
+access already passed to the core completes after the core reset ends.
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -76,8 +78,7 @@ state.
    * - ``tap_trst_n``
      - TAP state, instruction and BIST control bit
      - The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST run that
-       is draining or running is stopped and the slice resumes as after a
-       completed run.
+       is draining or running is stopped, as clearing the start bit does.
 
 The redistributors grant forward credits afresh whenever ``fwd_active`` rises,
 and credits given while it is low are ignored. The neighbours are not reset
@@ -547,7 +548,9 @@ line is written back and acknowledged. The residency port stays open while any
 pending line waits for a table written update, so that the drain can end.
 March C- then runs on all eleven macros at once. At the end every cache entry
 and pending line is invalidated and the ports reopen. Clearing the start bit or
-resetting the TAP stops a run at any point, with the same ending. Status bits
+resetting the TAP stops a run at any point. A run stopped while draining
+reopens the ports with every cache entry and pending line kept, because no
+macro has been written; a run stopped later ends as a completed run does. Status bits
 stay until the next run starts.
 
 .. list-table:: Fail bits

@@ -150,11 +150,11 @@ module its_mbist
           if (!wait_done) begin
             wait_count <= wait_count + 4'd1;
           end
+          // Stop a drain without clearing, because no macro has been written yet
           if (!start) begin
             state <= CLEAR;
             aborted <= 1'b1;
             draining <= 1'b0;
-            clear_all <= 1'b1;
           end else if (wait_done && drained_seen) begin
             state <= MARCH;
             draining <= 1'b0;
