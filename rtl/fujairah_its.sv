@@ -277,7 +277,345 @@ module fujairah_its
     .s0_event   (s0_event)
   );
 
-  // GROUP-A: its_lookup, its_slots and its_walker are instantiated here, with the ports above
+  // lookup, slots and walker
+  logic                  slots_all_free;
+  logic                  replay_valid;
+  logic                  replay_more;
+  logic                  replay_take;
+  logic [SLOT_W-1:0]     replay_slot;
+  logic [DEVICE_W-1:0]   replay_device;
+  logic [EVENT_W-1:0]    replay_event;
+  logic                  replay_have_device;
+  logic                  replay_have_translation;
+  logic                  replay_have_residency;
+  logic                  replay_fill_device;
+  logic                  replay_fill_translation;
+  logic                  replay_fill_residency;
+  logic                  replay_unmapped;
+  logic                  replay_error;
+  logic [BASE_W-1:0]     replay_itt_base;
+  logic [ITT_SIZE_W-1:0] replay_itt_size;
+  logic [VINTID_W-1:0]   replay_vintid;
+  logic [VPE_W-1:0]      replay_vpe;
+  logic [REDIST_W-1:0]   replay_redist;
+  logic                  replay_resident;
+  logic                  replay_rung;
+  logic                  replay_awaited;
+  logic [BASE_W-1:0]     replay_pt_base;
+  logic                  retire_valid;
+  logic                  retire_replay;
+  logic [SLOT_W-1:0]     retire_slot;
+  logic                  retire_free;
+  logic                  retire_killed;
+  logic                  retire_race;
+  logic                  retire_miss_device;
+  logic                  retire_miss_translation;
+  logic                  retire_miss_residency;
+  logic                  retire_hold_credit;
+  logic                  retire_hold_pend;
+  logic                  retire_hold_doorbell;
+  logic [DEVICE_W-1:0]   retire_device;
+  logic [EVENT_W-1:0]    retire_event;
+  logic                  retire_have_device;
+  logic                  retire_have_translation;
+  logic                  retire_have_residency;
+  logic [BASE_W-1:0]     retire_itt_base;
+  logic [ITT_SIZE_W-1:0] retire_itt_size;
+  logic [VINTID_W-1:0]   retire_vintid;
+  logic [VPE_W-1:0]      retire_vpe;
+  logic [REDIST_W-1:0]   retire_redist;
+  logic                  retire_resident;
+  logic                  retire_rung;
+  logic                  retire_awaited;
+  logic [BASE_W-1:0]     retire_pt_base;
+  logic                  walk_valid;
+  logic                  walk_take;
+  logic [SLOT_W-1:0]     walk_slot;
+  logic                  walk_device_entry;
+  logic                  walk_itt_entry;
+  logic [DEVICE_W-1:0]   walk_device;
+  logic [EVENT_W-1:0]    walk_event;
+  logic [BASE_W-1:0]     walk_itt_base;
+  logic [VPE_W-1:0]      walk_vpe;
+  logic [SLOT_W-1:0]     query_slot;
+  logic                  query_device_entry;
+  logic                  query_itt_entry;
+  logic [1:0]            query_device_low;
+  logic [EVENT_W-1:0]    query_event;
+  logic                  query_vpe_low;
+  logic                  result_valid;
+  logic [SLOT_W-1:0]     result_slot;
+  logic                  result_device_entry;
+  logic                  result_error;
+  logic                  result_entry_valid;
+  logic                  result_in_range;
+  logic [BASE_W-1:0]     result_itt_base;
+  logic [ITT_SIZE_W-1:0] result_itt_size;
+  logic [VINTID_W-1:0]   result_vintid;
+  logic [VPE_W-1:0]      result_vpe;
+  logic [REDIST_W-1:0]   result_redist;
+  logic                  result_resident;
+  logic                  result_rung;
+  logic                  result_awaited;
+  logic [BASE_W-1:0]     result_pt_base;
+  logic                  walk_error;
+
+  its_lookup u_lookup (
+    .clk                     (core_clk),
+    .rst_n                   (core_rst_sync_n),
+    .accept_enable           (accept_enable),
+    .ready_next              (ready_next),
+    .s0_valid                (s0_valid),
+    .s0_drop                 (s0_drop),
+    .s0_device               (s0_device),
+    .s0_event                (s0_event),
+    .dc_look_valid           (dc_look_valid),
+    .dc_look_device          (dc_look_device),
+    .dc_hit                  (dc_hit),
+    .dc_itt_base             (dc_itt_base),
+    .dc_itt_size             (dc_itt_size),
+    .dc_fill_valid           (dc_fill_valid),
+    .dc_fill_device          (dc_fill_device),
+    .dc_fill_itt_base        (dc_fill_itt_base),
+    .dc_fill_itt_size        (dc_fill_itt_size),
+    .tc_look_valid           (tc_look_valid),
+    .tc_look_device          (tc_look_device),
+    .tc_look_event           (tc_look_event),
+    .tc_hit                  (tc_hit),
+    .tc_vintid               (tc_vintid),
+    .tc_vpe                  (tc_vpe),
+    .tc_fill_valid           (tc_fill_valid),
+    .tc_fill_device          (tc_fill_device),
+    .tc_fill_event           (tc_fill_event),
+    .tc_fill_vintid          (tc_fill_vintid),
+    .tc_fill_vpe             (tc_fill_vpe),
+    .rc_look_valid           (rc_look_valid),
+    .rc_look_vpe             (rc_look_vpe),
+    .rc_hit                  (rc_hit),
+    .rc_redist               (rc_redist),
+    .rc_resident             (rc_resident),
+    .rc_rung                 (rc_rung),
+    .rc_awaited              (rc_awaited),
+    .rc_pt_base              (rc_pt_base),
+    .rc_fill_valid           (rc_fill_valid),
+    .rc_fill_vpe             (rc_fill_vpe),
+    .rc_fill_redist          (rc_fill_redist),
+    .rc_fill_resident        (rc_fill_resident),
+    .rc_fill_rung            (rc_fill_rung),
+    .rc_fill_awaited         (rc_fill_awaited),
+    .rc_fill_pt_base         (rc_fill_pt_base),
+    .credit_avail            (credit_avail),
+    .msg_valid               (msg_valid),
+    .msg_data                (msg_data),
+    .pend_valid              (pend_valid),
+    .pend_ready              (pend_ready),
+    .pend_vpe                (pend_vpe),
+    .pend_vintid             (pend_vintid),
+    .pend_pt_base            (pend_pt_base),
+    .pend_awaited            (pend_awaited),
+    .db_req_valid            (db_req_valid),
+    .db_req_ready            (db_req_ready),
+    .db_req_vpe              (db_req_vpe),
+    .db_req_redist           (db_req_redist),
+    .key_valid               (key_valid),
+    .key_kind                (key_kind),
+    .key_device              (key_device),
+    .key_event               (key_event),
+    .key_vpe                 (key_vpe),
+    .pipe_idle               (pipe_idle),
+    .count_lookup            (count_lookup),
+    .walk_error              (walk_error),
+    .slots_all_free          (slots_all_free),
+    .replay_valid            (replay_valid),
+    .replay_more             (replay_more),
+    .replay_take             (replay_take),
+    .replay_slot             (replay_slot),
+    .replay_device           (replay_device),
+    .replay_event            (replay_event),
+    .replay_have_device      (replay_have_device),
+    .replay_have_translation (replay_have_translation),
+    .replay_have_residency   (replay_have_residency),
+    .replay_fill_device      (replay_fill_device),
+    .replay_fill_translation (replay_fill_translation),
+    .replay_fill_residency   (replay_fill_residency),
+    .replay_unmapped         (replay_unmapped),
+    .replay_error            (replay_error),
+    .replay_itt_base         (replay_itt_base),
+    .replay_itt_size         (replay_itt_size),
+    .replay_vintid           (replay_vintid),
+    .replay_vpe              (replay_vpe),
+    .replay_redist           (replay_redist),
+    .replay_resident         (replay_resident),
+    .replay_rung             (replay_rung),
+    .replay_awaited          (replay_awaited),
+    .replay_pt_base          (replay_pt_base),
+    .retire_valid            (retire_valid),
+    .retire_replay           (retire_replay),
+    .retire_slot             (retire_slot),
+    .retire_free             (retire_free),
+    .retire_killed           (retire_killed),
+    .retire_race             (retire_race),
+    .retire_miss_device      (retire_miss_device),
+    .retire_miss_translation (retire_miss_translation),
+    .retire_miss_residency   (retire_miss_residency),
+    .retire_hold_credit      (retire_hold_credit),
+    .retire_hold_pend        (retire_hold_pend),
+    .retire_hold_doorbell    (retire_hold_doorbell),
+    .retire_device           (retire_device),
+    .retire_event            (retire_event),
+    .retire_have_device      (retire_have_device),
+    .retire_have_translation (retire_have_translation),
+    .retire_have_residency   (retire_have_residency),
+    .retire_itt_base         (retire_itt_base),
+    .retire_itt_size         (retire_itt_size),
+    .retire_vintid           (retire_vintid),
+    .retire_vpe              (retire_vpe),
+    .retire_redist           (retire_redist),
+    .retire_resident         (retire_resident),
+    .retire_rung             (retire_rung),
+    .retire_awaited          (retire_awaited),
+    .retire_pt_base          (retire_pt_base)
+  );
+
+  its_slots u_slots (
+    .clk                     (core_clk),
+    .rst_n                   (core_rst_sync_n),
+    .scan_en                 (scan_en),
+    .key_valid               (key_valid),
+    .key_kind                (key_kind),
+    .key_device              (key_device),
+    .key_event               (key_event),
+    .key_vpe                 (key_vpe),
+    .retire_valid            (retire_valid),
+    .retire_replay           (retire_replay),
+    .retire_slot             (retire_slot),
+    .retire_free             (retire_free),
+    .retire_killed           (retire_killed),
+    .retire_race             (retire_race),
+    .retire_miss_device      (retire_miss_device),
+    .retire_miss_translation (retire_miss_translation),
+    .retire_miss_residency   (retire_miss_residency),
+    .retire_hold_credit      (retire_hold_credit),
+    .retire_hold_pend        (retire_hold_pend),
+    .retire_hold_doorbell    (retire_hold_doorbell),
+    .retire_device           (retire_device),
+    .retire_event            (retire_event),
+    .retire_have_device      (retire_have_device),
+    .retire_have_translation (retire_have_translation),
+    .retire_have_residency   (retire_have_residency),
+    .retire_itt_base         (retire_itt_base),
+    .retire_itt_size         (retire_itt_size),
+    .retire_vintid           (retire_vintid),
+    .retire_vpe              (retire_vpe),
+    .retire_redist           (retire_redist),
+    .retire_resident         (retire_resident),
+    .retire_rung             (retire_rung),
+    .retire_awaited          (retire_awaited),
+    .retire_pt_base          (retire_pt_base),
+    .replay_valid            (replay_valid),
+    .replay_more             (replay_more),
+    .replay_take             (replay_take),
+    .replay_slot             (replay_slot),
+    .replay_device           (replay_device),
+    .replay_event            (replay_event),
+    .replay_have_device      (replay_have_device),
+    .replay_have_translation (replay_have_translation),
+    .replay_have_residency   (replay_have_residency),
+    .replay_fill_device      (replay_fill_device),
+    .replay_fill_translation (replay_fill_translation),
+    .replay_fill_residency   (replay_fill_residency),
+    .replay_unmapped         (replay_unmapped),
+    .replay_error            (replay_error),
+    .replay_itt_base         (replay_itt_base),
+    .replay_itt_size         (replay_itt_size),
+    .replay_vintid           (replay_vintid),
+    .replay_vpe              (replay_vpe),
+    .replay_redist           (replay_redist),
+    .replay_resident         (replay_resident),
+    .replay_rung             (replay_rung),
+    .replay_awaited          (replay_awaited),
+    .replay_pt_base          (replay_pt_base),
+    .credit_avail            (credit_avail),
+    .pend_ready              (pend_ready),
+    .db_req_ready            (db_req_ready),
+    .walk_valid              (walk_valid),
+    .walk_take               (walk_take),
+    .walk_slot               (walk_slot),
+    .walk_device_entry       (walk_device_entry),
+    .walk_itt_entry          (walk_itt_entry),
+    .walk_device             (walk_device),
+    .walk_event              (walk_event),
+    .walk_itt_base           (walk_itt_base),
+    .walk_vpe                (walk_vpe),
+    .query_slot              (query_slot),
+    .query_device_entry      (query_device_entry),
+    .query_itt_entry         (query_itt_entry),
+    .query_device_low        (query_device_low),
+    .query_event             (query_event),
+    .query_vpe_low           (query_vpe_low),
+    .result_valid            (result_valid),
+    .result_slot             (result_slot),
+    .result_device_entry     (result_device_entry),
+    .result_error            (result_error),
+    .result_entry_valid      (result_entry_valid),
+    .result_in_range         (result_in_range),
+    .result_itt_base         (result_itt_base),
+    .result_itt_size         (result_itt_size),
+    .result_vintid           (result_vintid),
+    .result_vpe              (result_vpe),
+    .result_redist           (result_redist),
+    .result_resident         (result_resident),
+    .result_rung             (result_rung),
+    .result_awaited          (result_awaited),
+    .result_pt_base          (result_pt_base),
+    .all_free                (slots_all_free)
+  );
+
+  its_walker u_walker (
+    .clk                 (core_clk),
+    .rst_n               (core_rst_sync_n),
+    .device_table_base   (device_table_base),
+    .vpe_table_base      (vpe_table_base),
+    .walk_valid          (walk_valid),
+    .walk_take           (walk_take),
+    .walk_slot           (walk_slot),
+    .walk_device_entry   (walk_device_entry),
+    .walk_itt_entry      (walk_itt_entry),
+    .walk_device         (walk_device),
+    .walk_event          (walk_event),
+    .walk_itt_base       (walk_itt_base),
+    .walk_vpe            (walk_vpe),
+    .walk_req_valid      (walk_req_valid),
+    .walk_req_ready      (walk_req_ready),
+    .walk_req_addr       (walk_req_addr),
+    .walk_req_slot       (walk_req_slot),
+    .walk_rsp_valid      (walk_rsp_valid),
+    .walk_rsp_slot       (walk_rsp_slot),
+    .walk_rsp_data       (walk_rsp_data),
+    .walk_rsp_error      (walk_rsp_error),
+    .query_slot          (query_slot),
+    .query_device_entry  (query_device_entry),
+    .query_itt_entry     (query_itt_entry),
+    .query_device_low    (query_device_low),
+    .query_event         (query_event),
+    .query_vpe_low       (query_vpe_low),
+    .result_valid        (result_valid),
+    .result_slot         (result_slot),
+    .result_device_entry (result_device_entry),
+    .result_error        (result_error),
+    .result_entry_valid  (result_entry_valid),
+    .result_in_range     (result_in_range),
+    .result_itt_base     (result_itt_base),
+    .result_itt_size     (result_itt_size),
+    .result_vintid       (result_vintid),
+    .result_vpe          (result_vpe),
+    .result_redist       (result_redist),
+    .result_resident     (result_resident),
+    .result_rung         (result_rung),
+    .result_awaited      (result_awaited),
+    .result_pt_base      (result_pt_base),
+    .walk_error          (walk_error)
+  );
 
   // caches
   its_dev_cache u_dev_cache (
