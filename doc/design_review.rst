@@ -4,7 +4,12 @@ Fujairah-ITS design review
 The plan was reviewed against the requirements by reviewers who had no part in
 it and worked each finding through the design as a concrete case. A first
 review found DR-01 to DR-14, and a second review of the fixed plan found R2-1
-to R2-6. A high severity means a lost or wrong interrupt, a hang, or a port
+to R2-6. The changes that the specification then made to the plan (credits
+taken at the forward register, no skid buffer, the memory ordering rule, the
+command unit's order, the table-awaited state, per-slice tables, parked-slot
+release, the BIST drain, synchronized resets and the fill race) were reviewed
+again from the requirements and the change list alone, which found C-1 to
+C-15. A high severity means a lost or wrong interrupt, a hang, or a port
 that misbehaves, and a medium one a missed latency, throughput, size or
 layout target.
 
@@ -203,3 +208,78 @@ layout target.
        that output. A port closes at the edge where its logic enters reset,
        two edges after the pin falls.
      - ``+test=core_reset``, ``+test=reg_reset``, sign-off crossings check
+   * - C-1
+     - With two or more credits and all-hit traffic, S4 forwards every cycle, so a waiting acknowledgement or doorbell, which loads only in a cycle without an interrupt, is never sent and the handshake stalls.
+     - high
+     - While a command message waits, ``credit_avail`` is low, so the S4 entry of that cycle replays and the message loads next.
+     - Forward unit RTL; ``+test=residency`` (acknowledgements under traffic)
+   * - C-2
+     - An entry in the forward register when a matching key arrives is sent although its slot matched the key.
+     - low
+     - None needed. An invalidation applies to translations not yet in the forward register, and the specification says so.
+     - Specification
+   * - C-3
+     - A killed slot walks again and reads the same word, and the old response, under the same tag, is taken for the new one.
+     - high
+     - The memory port holds a request whose tag is still outstanding, so the first response after a kill is always the old one, and the walker discards it.
+     - Memory port and walker RTL; ``+test=invalidate``
+   * - C-4
+     - Reads of one word that overlap without end keep a command write from ever issuing.
+     - medium
+     - A command write waits only for the walker reads outstanding when it is taken, and walker reads of its word wait from then until its response.
+     - Memory port RTL; ``+test=residency``
+   * - C-5
+     - A doorbell request and a residency update are taken at one edge and one of them is lost.
+     - high
+     - Both are held and done in turn, the update first.
+     - Command unit RTL; ``+test=residency``
+   * - C-6
+     - A resident update from a new redistributor overtakes table written from the old one on the mesh.
+     - medium
+     - None in the slice. The update is a protocol error, counted, and the integration notes require the mesh to deliver a vPE's updates to each slice in handshake order.
+     - ``+test=errors``, integration notes
+   * - C-7
+     - A residency fill and a key for its vPE fall in one cycle, and the fill leaves the vPE cached as resident.
+     - medium
+     - A key clear wins over a fill in the same cycle, and every key that makes a fill stale also clears its set.
+     - Cache RTL, cache unit runs
+   * - C-8
+     - With four slices it is not said which pending table the old redistributor writes its bits into.
+     - medium
+     - The integration notes say the redistributor writes the same image into every slice's table, and the next one combines the four; a pending bit is idempotent.
+     - Integration notes
+   * - C-9
+     - Each slice has its own doorbell rung byte, so up to four doorbells are sent in one non-resident period.
+     - low
+     - None. A doorbell is sent once for each slice, and a repeat is harmless; the specification says so.
+     - Specification
+   * - C-10
+     - A miss parks on a slot in the cycle that slot ends its walk or is killed, and misses its release.
+     - medium
+     - A slot owns its keys until its replay enters S1, parked slots are released then or on any key, and a miss that meets a replay filling its key replays instead of parking.
+     - Slot RTL; pipeline model; ``+test=invalidate``
+   * - C-11
+     - Four slices run BIST together; one closes its residency port before a descheduled update, and the redistributor's table written for another slice never comes.
+     - medium
+     - A redistributor handles each slice's descheduling on its own, as the integration notes require, so one slice's BIST does not hold up another's drain.
+     - Integration notes, ``+test=drain``
+   * - C-12
+     - Valid bits survive BIST and hit on zeroed macros.
+     - high
+     - Already handled. Every cache entry and pending line is invalidated at the end of a run, before the ports reopen.
+     - ``+test=bist``
+   * - C-13
+     - AXI reads during a core reset alone, or configuration lost in a register-port reset alone.
+     - medium
+     - Already handled. The AXI ready outputs close while the core is in reset, and the configuration registers are in the core domain.
+     - ``+test=core_reset``, ``+test=reg_reset``
+   * - C-14
+     - After a core reset alone, an old response fills a reused slot and credits overrun the link.
+     - high
+     - Already handled by DR-03: no request and every response dropped until ``mrsp_idle``, credits reset to zero and granted again after ``fwd_active`` rises.
+     - ``+test=core_reset``
+   * - C-15
+     - An S4 entry that read the residency cache the cycle before a fill of its vPE walks again.
+     - medium
+     - The fill-race rule applies at the retire stage after S4, which covers the residency cache too.
+     - Slot and lookup RTL, pipeline model

@@ -155,9 +155,16 @@ The device tables and ITTs are only read, and the slices may share them.
 A redistributor that serves vPE V must keep these rules:
 
 - Send every residency update for V to all four slices.
-- Write V's pending tables only after the descheduled acknowledgements of all
-  four slices. Put the bits it holds for V into any one slice's table, or
-  spread them over several, and then send table written to all four.
+- Write a slice's pending table for V after that slice's descheduled
+  acknowledgement, and send that slice table written, without waiting for the
+  other slices. A slice in a BIST drain can wait for table written while
+  another slice has its residency port closed for BIST, so waiting for all
+  four could hang both. Put the bits it holds for V into the first table it
+  writes.
+- Deliver V's updates to each slice in handshake order. A resident update for
+  V must not reach a slice before that slice has taken table written for V,
+  even when it comes from another redistributor; the slice counts it as a
+  protocol error otherwise.
 - Read V's pending tables only after the resident acknowledgements of all four
   slices, and combine them (OR).
 - Leave no bit from an earlier period in any slice's table. Clear the tables

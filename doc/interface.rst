@@ -113,7 +113,9 @@ counted in ``RANGE_DROPS``. ``msi_ready`` is low while ``CTRL.ENABLE`` is 0,
 during a SYNC command, while BIST drains or runs, while the slice runs out
 of free translation slots, and for single cycles that make room for cache
 fills and for translations that are started again. With every table entry cached and credits
-available, one MSI is taken every cycle.
+available, one MSI is taken every cycle. The slice keeps no order between
+translations, even of one device and event: a translation that misses can be
+forwarded after later ones that hit.
 
 Translation
 -----------
@@ -239,10 +241,11 @@ Only the fields that an opcode uses are checked. A command with another opcode
 or a used field out of range changes nothing, completes with
 ``cmd_cpl_error`` high and is counted in ``CMD_ERRORS``. The slice takes one
 command at a time. ``cmd_ready`` is low while a command is in progress, while
-BIST drains or runs, and after a core reset until ``mrsp_idle``. During a SYNC,
-``msi_ready`` stays low until the SYNC completes.
+BIST drains or runs, and after a core reset until ``mrsp_idle``. From the cycle after a SYNC is taken, ``msi_ready`` stays low until the SYNC
+completes.
 
-An invalidation takes effect in one cycle. Any translation in flight that used
+An invalidation takes effect in one cycle. A translation that is already in
+the forward register when the invalidation applies is sent as it is. Any translation in flight that used
 the invalidated state is started again from the caches, so no result computed
 from state older than the invalidation leaves the slice after it.
 
@@ -306,7 +309,7 @@ nothing, and no acknowledgement is sent.
      - Write table awaited 0. The pending buffer may now read the vPE's
        pending lines and merge its masks into them.
 
-A doorbell is sent once for each non-resident period: the first interrupt that
+A doorbell is sent once by each slice for each non-resident period: the first interrupt that
 pends while the doorbell rung bit is clear sets it. A doorbell request that the
 slice takes after the vPE has become resident again is dropped, and the rung
 bit stays clear.
