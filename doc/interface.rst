@@ -274,7 +274,10 @@ Residency link
    * - 15:0
      - vPE ID
 
-Updates are applied one at a time in arrival order. The slice is the only
+Updates are applied one at a time in arrival order. The updates for one vPE
+must reach the slice in the order of the handshakes, across redistributors: a
+resident update only after the previous table written update, and table
+written only after the redistributor's table writes are complete. The slice is the only
 writer of the vPE table's resident, doorbell rung and table awaited bytes and
 of the redistributor ID while it runs; it writes each with a byte-enabled
 write of its own bytes. The acknowledgement goes to the

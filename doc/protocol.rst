@@ -9,9 +9,9 @@ two redistributors, memory and the hypervisor. The pipeline model
 slots, invalidation key, fills, replays, doorbell requests and credits. Both
 follow the Fujairah-ITS interface and the Fujairah-ITS microarchitecture, with
 the changes proposed under `Counterexamples and proposed changes`_ applied.
-They were written before the RTL of ``its_lookup``, ``its_slots``,
-``its_command`` and ``its_pending``, and the RTL must follow the decisions
-listed under `Decisions the specification leaves open`_.
+They were written alongside the RTL of ``its_lookup``, ``its_slots``,
+``its_command`` and ``its_pending``, which must follow the decisions listed
+under `Decisions the specification leaves open`_.
 
 Running the models
 ------------------
@@ -19,10 +19,10 @@ Running the models
 ``make model`` runs ``make -C proto``. For each model it generates a verifier
 with rumur (Debian package ``rumur``, installed by the Makefile when it is
 missing), compiles it with ``cc -O2 -mcx16`` and runs it on 4 threads with a
-limit of 300 s. The target fails on a failed invariant or assertion, a
-violated liveness property, a state with no enabled rule, a cover that is
-never reached, or a run over the limit. The log and any error trace are left
-in ``build/proto/NAME.log``.
+limit of 300 s (``make -C proto messages`` runs one model). The target fails
+on a failed invariant or assertion, a violated liveness property, a state
+with no enabled rule, a cover that is never reached, or a run over the limit.
+The log and any error trace are left in ``build/proto/NAME.log``.
 
 ``make -C proto faults`` shows that the checks can fail. It builds each model
 again once for every entry of its ``FAULT`` constant, each of which removes
@@ -80,7 +80,8 @@ out of turn, or a residency update that the vPE entry does not expect.
        pending table while no redistributor owns it.
    * - no interrupt delivered twice
      - A redistributor never holds an interrupt that the vPE has already
-       taken, so no stale line or table is written over newer bits.
+       taken. This catches a stale line or table written back over newer
+       bits.
    * - credits conserved
      - Credits held plus forward messages in flight equal the pool.
    * - doorbell while the vPE is resident, second doorbell in one
@@ -102,12 +103,12 @@ out of turn, or a residency update that the vPE entry does not expect.
        finish, every redistributor can get its acknowledgements, and a drain
        that the TAP does not stop can always end.
 
-The model leaves out the device and ITT walks, the hit pipeline (a decision is
-one step, so it uses the vPE state of that moment; the pipeline model checks
-that the pipeline keeps this order), memory errors, the core and register
-resets, the second 256-bit beat of a pending line, and a second raise of an
+A translation is decided in one step from the vPE state of that moment. The
+pipeline model checks that the pipeline keeps this order, so the message model
+leaves out the hit pipeline. It also leaves out the device and ITT walks,
+memory errors, the core and register resets, the second 256-bit beat of a pending line, and a second raise of an
 interrupt before the vPE has taken the first (pending bits merge by OR, so the
-second raise changes no bit). It also leaves out the sharing of one pending
+second raise changes no bit). Nor does it model the sharing of one pending
 table by several slices, which the Fujairah-ITS interface, section
 Translation, forbids. A redistributor that served the vPE in several slices
 completes the handshake with each slice as it does here with one.
@@ -370,13 +371,13 @@ N a vINTID of V, and R1 and R2 two redistributors.
    (message fault 2, run ``+test=tap_reset``).
 
    The Fujairah-ITS interface, sections Clocks and resets and Test access
-   port and memory BIST, ends a run stopped while draining as a completed
-   run, which invalidates every pending line. Dirty and awaiting lines are
-   lost although BIST never touched the macros.
+   port and memory BIST, as first written, ended a run stopped while
+   draining as a completed run, which invalidates every pending line. Dirty
+   and awaiting lines were lost although BIST never touched the macros.
 
-   Proposed change: a run stopped while draining ends the drain and reopens
-   the ports without invalidating any cache entry or pending line. Only a run
-   that reached the sequencer ends with the clear.
+   Change: a run stopped while draining ends the drain and reopens the ports
+   without invalidating any cache entry or pending line. Only a run that
+   reached the sequencer ends with the clear. The interface now states this.
 
    Sequence: set up V with bit N pending and its table not yet written, as
    in counterexample 1. Start BIST, and while ``BIST_STATUS`` shows draining,
