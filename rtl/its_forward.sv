@@ -23,14 +23,19 @@ module its_forward
   output logic        fwd_active
 );
 
-  // announce the counter one cycle after reset
+  // Announce the counter one cycle after reset, and drop the announcement
+  // at the edge where reset takes effect, as the ready outputs do
+  logic active_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fwd_active <= 1'b0;
+      active_q <= 1'b0;
     end else begin
-      fwd_active <= 1'b1;
+      active_q <= 1'b1;
     end
   end
+
+  assign fwd_active = active_q & rst_n;
 
   // Register each credit, and ignore credits while fwd_active is low because
   // the redistributors grant afresh when it rises.
@@ -40,7 +45,7 @@ module its_forward
     if (!rst_n) begin
       credit_in <= 1'b0;
     end else begin
-      credit_in <= fwd_credit & fwd_active;
+      credit_in <= fwd_credit & active_q;
     end
   end
 

@@ -272,7 +272,8 @@ module its_mem_port
     end
   end
 
-  assign mreq_valid = out_valid;
+  // close the request at the edge where reset takes effect
+  assign mreq_valid = out_valid & rst_n;
   assign mreq_write = out_write;
   assign mreq_addr = {out_word, 5'd0};
   assign mreq_tag = out_tag;
