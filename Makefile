@@ -1,0 +1,163 @@
+# Fujairah-ITS build
+
+DESIGN := fujairah_its
+RUN ?= $(DESIGN)
+RESULTS := build/$(RUN)
+THREADS ?= 4
+PLACE_THREADS ?= 8
+SOURCES ?= rtl/its_pkg.sv $(filter-out rtl/its_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODES := func shift capture bist
+SDC_FILES := $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/base.sdc
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+  $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(PLATFORM)/lib/NLDM/$(macro).lib)
+PYTHON ?= python3
+export THREADS FLOW_HOME
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan pdn place_global place ci-flow eqcheck timing ir slvt check-floorplan \
+  check-cases clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Record the content of a stage's inputs, and touch the record only when it changes
+define inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Draw the layout of a stage
+define picture
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/$(1).def IMAGE=$(RESULTS)/$(1).png \
+	  openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/$(1).picture.log 2>&1
+endef
+
+# Synthesis, from a copy of the sources so that the equivalence check reads the same text
+SNAPSHOT := $(RESULTS)/rtl
+$(RESULTS)/1_synth.inputs: $(SOURCES) tools/synth.tcl $(SDC_FILES) FORCE
+	$(inputs)
+$(RESULTS)/1_synth.v: $(RESULTS)/1_synth.inputs
+	@echo "synthesis: $(words $(SOURCES)) sources"
+	rm -rf $(RESULTS)/stages $(SNAPSHOT) && mkdir -p $(SNAPSHOT)
+	cp $(SOURCES) $(SNAPSHOT)/
+	$(call synthesize,$(RESULTS),constraints/func.sdc,$(addprefix $(SNAPSHOT)/,$(notdir $(SOURCES)))) \
+	  > $(RESULTS)/1_synth.log 2>&1 || (tail -20 $(RESULTS)/1_synth.log; exit 1)
+	mv $(RESULTS)/synth.v $@
+	@grep -E '^(cells|registers|area|worst slack|cpu)' $(RESULTS)/1_synth.log
+
+# Layout stages, each from the checkpoint of the one before
+STAGES := 2_floorplan 3_pdn 4_scan_swap 5_place_global 6_scan_stitch 7_place_detail
+stage_script = flow/$(subst $(space),_,$(wordlist 2,3,$(subst _, ,$(1)))).tcl
+stage_threads = $(if $(filter 5_place_global 7_place_detail,$(1)),$(PLACE_THREADS),$(THREADS))
+
+$(RESULTS)/2_floorplan.inputs: $(RESULTS)/1_synth.v flow/floorplan.tcl
+$(RESULTS)/3_pdn.inputs: $(RESULTS)/2_floorplan.odb flow/pdn.tcl
+$(RESULTS)/4_scan_swap.inputs: $(RESULTS)/3_pdn.odb flow/scan_swap.tcl
+$(RESULTS)/5_place_global.inputs: $(RESULTS)/4_scan_swap.odb flow/place_global.tcl
+$(RESULTS)/6_scan_stitch.inputs: $(RESULTS)/5_place_global.odb flow/scan_stitch.tcl
+$(RESULTS)/7_place_detail.inputs: $(RESULTS)/6_scan_stitch.odb flow/place_detail.tcl
+
+$(foreach stage,$(STAGES),$(RESULTS)/$(stage).inputs): $(RESULTS)/%.inputs: flow/settings.tcl $(SDC_FILES) FORCE
+	$(inputs)
+
+$(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(RESULTS)/%.inputs
+	@echo "layout: $*"
+	RESULTS=$(RESULTS) NETLIST=$(RESULTS)/1_synth.v $(call layout,$(call stage_threads,$*),$(call stage_script,$*)) \
+	  > $(RESULTS)/$*.log 2>&1 || (tail -20 $(RESULTS)/$*.log; exit 1)
+	@grep -E '^(floorplan|pdn|scan_swap|scan_stitch):|^worst slack|^tns|^Design area' $(RESULTS)/$*.log || true
+	$(call picture,$*)
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+pdn: $(RESULTS)/3_pdn.odb
+place_global: $(RESULTS)/6_scan_stitch.odb
+place: $(RESULTS)/7_place_detail.odb timing slvt check-floorplan
+
+# Checks of the placed design
+$(foreach mode,$(MODES),$(RESULTS)/timing_$(mode).rpt): $(RESULTS)/timing_%.rpt: $(RESULTS)/7_place_detail.odb \
+  flow/report_timing.tcl $(SDC_FILES)
+	RESULTS=$(RESULTS) MODE=$* $(call layout,$(THREADS),flow/report_timing.tcl) > $(RESULTS)/timing_$*.log 2>&1 \
+	  || (tail -20 $(RESULTS)/timing_$*.log; exit 1)
+timing: $(foreach mode,$(MODES),$(RESULTS)/timing_$(mode).rpt)
+	@grep -h -A1 '^# Placed' $^ | grep -v '^#\|^--'
+
+slvt: $(RESULTS)/7_place_detail.odb
+	$(PYTHON) flow/slvt_share.py $(RESULTS)/7_place_detail.def
+
+check-floorplan: $(RESULTS)/7_place_detail.odb
+	$(PYTHON) flow/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/7_place_detail.def --legal
+
+$(RESULTS)/ir.rpt: $(RESULTS)/7_place_detail.odb flow/ir_estimate.tcl
+	RESULTS=$(RESULTS) $(call layout,$(THREADS),flow/ir_estimate.tcl) > $(RESULTS)/ir.log 2>&1 || (tail -20 $(RESULTS)/ir.log; exit 1)
+	@cat $@
+ir: $(RESULTS)/ir.rpt
+
+# The project's own checks on inputs that break their rules; each must fail
+check-cases: $(RESULTS)/6_scan_stitch.odb
+	@if $(PYTHON) flow/check_floorplan.py --floorplan tests/cases/bad_floorplan.def \
+	  --placed tests/cases/bad_floorplan.def --legal; then echo "check-cases: the bad floorplan passed"; exit 1; \
+	  else echo "check-cases: the bad floorplan failed, as it must"; fi
+	@if $(PYTHON) flow/slvt_share.py tests/cases/slvt_over_limit.def; then echo "check-cases: the SLVT case passed"; exit 1; \
+	  else echo "check-cases: the SLVT case failed, as it must"; fi
+	@RESULTS=$(RESULTS) STAGE=6_scan_stitch MODE=func SDC=tests/cases/bad_constraints.sdc \
+	  $(call layout,$(THREADS),flow/check_flow.tcl) > $(RESULTS)/check_cases.log 2>&1; status=$$?; \
+	  grep '^check_flow:' $(RESULTS)/check_cases.log; \
+	  if $(call unmatched_constraints,$(RESULTS)/check_cases.log) > /dev/null; then echo "check-cases: a constraint matches nothing"; status=1; fi; \
+	  if [ $$status -eq 0 ]; then echo "check-cases: the bad constraints passed"; exit 1; fi; \
+	  echo "check-cases: the bad constraints failed, as they must"
+
+# The flow as CI runs it, through global placement and scan stitching
+ci-flow: $(RESULTS)/6_scan_stitch.odb
+	@for mode in $(MODES); do \
+	  RESULTS=$(RESULTS) STAGE=6_scan_stitch MODE=$$mode $(call layout,$(THREADS),flow/check_flow.tcl) \
+	    > $(RESULTS)/check_flow_$$mode.log 2>&1 || { grep '^check_flow:' $(RESULTS)/check_flow_$$mode.log; tail -5 $(RESULTS)/check_flow_$$mode.log; exit 1; }; \
+	  grep '^check_flow:' $(RESULTS)/check_flow_$$mode.log; \
+	  if $(call unmatched_constraints,$(RESULTS)/check_flow_$$mode.log); then echo "ci-flow: $$mode: a constraint matches nothing"; exit 1; fi; \
+	done
+	$(PYTHON) flow/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/6_scan_stitch.def
+
+# Equivalence of the last netlist of the CI flow with the RTL
+eqcheck: $(RESULTS)/6_scan_stitch.odb
+	$(call equivalence,$(realpath build)/$(RUN)/equivalence,$(RESULTS)/6_scan_stitch.v,$(RESULTS)/stages,\
+	  $(addprefix $(SNAPSHOT)/,$(notdir $(SOURCES))),$(LIBERTY))
+
+clean:
+	rm -rf $(RESULTS)
+
+FORCE:
+
+# Simulation checks: reset from X, scan shift, and memory BIST on the netlist
+SIM_WORK := build/simchecks
+SIMULATOR = $(call simulate,{files},{top},{seed})
+STITCHED_NETLIST := $(RESULTS)/6_scan_stitch.v
+SIM_NETLIST ?= $(RESULTS)/7_place_detail.v
+
+.PHONY: reset-x scan-shift netlist-bist check-sims-fail
+
+reset-x:
+	$(PYTHON) tests/reset_x.py --simulator '$(SIMULATOR)' --netlist $(STITCHED_NETLIST) --work $(SIM_WORK)/reset_x
+
+scan-shift:
+	$(PYTHON) tests/scan_shift.py --simulator '$(SIMULATOR)' --netlist $(SIM_NETLIST) --work $(SIM_WORK)/scan_shift
+
+netlist-bist:
+	$(PYTHON) tests/netlist_bist.py --simulator '$(SIMULATOR)' --netlist $(SIM_NETLIST) --work $(SIM_WORK)/netlist_bist
+
+# Each check on its bad input, where it must fail with the failure named
+check-sims-fail:
+	$(PYTHON) tests/reset_x.py --simulator '$(SIMULATOR)' --work $(SIM_WORK)/bad_reset_x_rtl \
+	  --rtl-patch tests/cases/reset_x_tdo_unreset.patch --must-fail 'tap_tdo is x'
+	$(PYTHON) tests/reset_x.py --simulator '$(SIMULATOR)' --work $(SIM_WORK)/bad_reset_x_netlist --skip-rtl \
+	  --netlist $(STITCHED_NETLIST) --netlist-edit tests/cases/reset_x_tap_start_unreset.edit --must-fail '_ready is x'
+	$(PYTHON) tests/scan_shift.py --simulator '$(SIMULATOR)' --work $(SIM_WORK)/bad_scan_link \
+	  --netlist $(SIM_NETLIST) --edit tests/cases/scan_broken_link.edit --must-fail 'SCAN FAIL chain 5: '
+	$(PYTHON) tests/scan_shift.py --simulator '$(SIMULATOR)' --work $(SIM_WORK)/bad_scan_lockup \
+	  --netlist $(SIM_NETLIST) --edit tests/cases/scan_lockups_bypassed.edit --must-fail 'SCAN FAIL chain [0-9]+: '
+	$(PYTHON) tests/netlist_bist.py --simulator '$(SIMULATOR)' --work $(SIM_WORK)/bad_netlist_bist \
+	  --netlist $(SIM_NETLIST) --edit tests/cases/netlist_bist_fail_bit_stuck.edit \
+	  --must-fail 'BIST status .*expected fail bits 00001000000'
+	@echo "check-sims-fail: every check failed on its bad input"
