@@ -31,8 +31,8 @@ cycles later with the vPE ID that the translation cache returned. An MSI that
 hits in all three reaches the forward link five cycles after it enters, and a
 new one can enter every cycle.
 
-A miss takes one of ``SLOT_COUNT`` in-flight slots (32 planned, 24 to 48
-accepted). The slot walks the missing entries over the 256-bit memory link,
+A miss takes one of ``SLOT_COUNT`` in-flight slots (24, from an accepted
+range of 24 to 48). The slot walks the missing entries over the 256-bit memory link,
 fills the caches and sends its translation through the pipeline again.
 Throughput under misses scales with the slot count.
 
@@ -890,13 +890,16 @@ sign-off figure ``placed_cells``, clock tree and hold buffers included) nearest
    * - Placed at 24 slots
      - about 52,000
 
-The estimates therefore put ``SLOT_COUNT`` at 24, the lowest accepted, with
-the placed count about 4% above 50,000. Miss throughput at 24 slots is three
-quarters of that at 32. The first synthesis replaces the unit estimates, and
-the tree and hold buffers are measured at the first full pass, where the
-setting is checked again before the RTL is frozen. If the count is still far
-from 50,000 at 24 or 48 slots, the planned size in the documents is
-corrected. No logic is added or removed to reach a size.
+Synthesis replaced these estimates. The whole design synthesized to 64,463
+cells and placed as 70,532 at 32 slots, and to 58,619 and 63,907 at 24 slots;
+with about 5,700 tree and hold buffers still to come, that is about 76,000 and
+69,600 placed cells. The count is far from 50,000 even at 24 slots, so
+``SLOT_COUNT`` is 24 and the planned size of the block is about 70,000 placed
+cells. The pending buffer, the slot table and the memory port are the units
+furthest over their estimates (*Runs*, "Slot count"). Miss throughput at 24
+slots is about 80% of that at 32 in the bench. The tree and hold buffers are
+measured at the first full pass, where the setting is checked again before the
+RTL is frozen. No logic is added or removed to reach a size.
 
 Departures from the reviewed plan
 ---------------------------------

@@ -3,7 +3,7 @@
 package its_pkg;
 
   // sizing
-  parameter int SLOT_COUNT = 32;
+  parameter int SLOT_COUNT = 24;
   localparam int SLOT_W = 6;
 
   // identifier and address widths

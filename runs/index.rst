@@ -1,0 +1,56 @@
+Runs
+====
+
+Each run that decided something has a record below. Figures are at the SS
+corner with 5% derates and 30 ps setup uncertainty, clocks ideal until the
+clock tree is built. Cells are placed cells, fill and taps aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`first-synthesis`
+     - working tree before 11464c3
+     - synthesis
+     - -256 (ideal wires)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 73,409 synthesized
+     - 18,089 (macros included)
+   * - :doc:`slot-count`, 32 slots
+     - 4edfcbe
+     - detailed placement
+     - +37.5
+     - 0
+     - +21 (ideal clocks)
+     - not run
+     - not run
+     - 70,532
+     - not recorded
+   * - :doc:`slot-count`, 24 slots
+     - the commit that sets ``SLOT_COUNT`` to 24
+     - detailed placement
+     - +33.0
+     - 0
+     - +21.6 (ideal clocks)
+     - not run
+     - not run
+     - 63,907
+     - 15,921 synthesized (macros included)
+
+.. toctree::
+   :hidden:
+
+   first-synthesis
+   slot-count
