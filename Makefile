@@ -161,3 +161,12 @@ check-sims-fail:
 	  --netlist $(SIM_NETLIST) --edit tests/cases/netlist_bist_fail_bit_stuck.edit \
 	  --must-fail 'BIST status .*expected fail bits 00001000000'
 	@echo "check-sims-fail: every check failed on its bad input"
+
+# Protocol models, outside CI
+.PHONY: model ci
+model:
+	$(MAKE) -C proto
+
+# The test command of the README, as CI runs it
+ci:
+	RESULTS=$(RESULTS) bash tests/run_ci.sh

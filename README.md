@@ -1,0 +1,60 @@
+# Fujairah-ITS
+
+Fujairah-ITS is one slice of a server processor's virtual-interrupt
+translation service. It takes message-signaled interrupt writes from the root
+complex on its north edge, translates each through a device cache, a
+translation cache and a residency cache of memory-resident tables, and
+forwards it on a credit link to the redistributors on its south edge, or sets
+its pending bit through a pending buffer and rings one doorbell when the target
+virtual processor is not resident. Misses walk the tables over a 256-bit memory
+link with translations in flight in a slot table. A command unit applies
+invalidations and residency updates, an AXI4-Lite port on a half-rate clock
+holds the configuration, and an IEEE 1149.1 TAP runs March C- on all eleven
+SRAM macros at once.
+
+The block is `fujairah_its`, flat, in ASAP7 at 1.0 GHz at the SS corner
+(0.63 V, 100 C), with eleven macros in one row along the north edge of a 4:1
+strip.
+
+![Placed layout](doc/layout.png)
+
+## Status
+
+The design is not signed off. The RTL, the testbench, the protocol models, the
+constraints for all four modes and the flow through detailed placement are in
+place; clock tree, routing and GDS are the next work. Open items stand in
+`signoff/pending` with their figures.
+
+| Target | Limit | Result | Commit and run |
+|---|---|---|---|
+| All-hit latency, ingress to forward register | at most 7 cycles | 5 cycles | RESULTS_TABLE |
+
+## Using the repository
+
+You need the installed `signoff` command, which is the project's sign-off, and
+the tools named in [tools/README.rst](tools/README.rst), which lists their
+versions and the step each one runs. The test command, which CI runs, is:
+
+    make ci
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth` | Synthesis of the RTL |
+| `make place` | Floorplan, power grid, scan, placement, with a database and a picture after each stage, then placed timing in every mode, the SLVT share and the floorplan check |
+| `make ci-flow` | The flow through global placement and scan stitching, with its checks |
+| `make eqcheck` | Equivalence of the last netlist of `ci-flow` with the RTL |
+| `make ir` | Static IR estimate from the placed design |
+| `make model` | The protocol models (outside CI) |
+| `make reset-x`, `make scan-shift`, `make netlist-bist` | The project's own simulation checks on the RTL and netlists |
+| `make check-cases`, `make check-sims-fail` | The project's checks run on inputs that break their rules; each must fail |
+
+Build output goes to `build/`, which may be a link to a larger disk.
+
+## Documents
+
+The specification and its companions are in [doc/](doc/index.rst): the
+specification, the interface (every port, message, table and register), the
+microarchitecture, the integration notes, verification, the protocol models and
+the design review. Run records are in [runs/](runs/).
