@@ -24,4 +24,9 @@ if {![string match *pdn* $::env(DEF)]} {
     }
   }
 }
-save_image -width 2400 $::env(IMAGE)
+# Draw at 2400 pixels unless a width is given
+set width 2400
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+save_image -width $width $::env(IMAGE)

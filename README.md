@@ -27,7 +27,21 @@ place; clock tree, routing and GDS are the next work. Open items stand in
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| All-hit latency, ingress to forward register | at most 7 cycles | 5 cycles | RESULTS_TABLE |
+| All-hit latency, ingress register to forward register | at most 7 cycles | 5 cycles | 6227889, `signoff run --only bench` |
+| All-hit throughput | at least 1000 per 1,000 cycles | 1000 | 6227889, `signoff run --only bench` |
+| Setup at SS, 1.0 GHz, func, capture and bist | slack of at least 0 | +33.0 ps placed, ideal clocks; not routed | d78c48f, `make place` |
+| Setup at SS, shift at 200 MHz | slack of at least 0 | +812.1 ps placed, ideal clocks | d78c48f, `make place` |
+| Paths into macros at placement | 150 ps to spare | 180.7 ps | d78c48f, `make place` |
+| Hold at SS and FF, every mode | slack of at least 0 | not run (no clock tree yet) | |
+| Outline | 4:1, 53% starting utilization | 351.648 x 86.400 um core, 4.07:1, 53.0% | d78c48f, `make place` |
+| SLVT share | at most 35% of cells | 0% (0 of 63,907) | d78c48f, `make place` |
+| Static IR at 1.25 times the heavier workload | 3% per rail (2.4% at the workload) | estimate 1.16% VDD, 1.28% VSS at 0.7 V with default activity | d78c48f, `make ir` |
+| Scan chains | 16, none more than 1% over the average | 16 of 804 to 805 flops (0.09% from the average), 18 lockup latches | d78c48f, `make place` |
+| Scan wire | under 4% of routed signal wire | not routed yet | |
+| Clock skew, all sinks | 80 ps | no clock tree yet | |
+| Memory BIST on the netlist | passes and names a failing macro | passes, and names each of the 11 macros | placed netlist of 4edfcbe, `make netlist-bist` |
+| Placed cells | about 70,000 (corrected from 50,000) | 63,907 before clock tree and hold buffers | d78c48f, `make place` |
+| Sign-off, four modes | SIGNOFF PASS | not run yet | |
 
 ## Using the repository
 
