@@ -17,8 +17,8 @@ export THREADS FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place_global place ci-flow eqcheck timing ir slvt check-floorplan \
-  check-cases clean FORCE
+.PHONY: all synth floorplan pdn place_global place cts route final signoff clock-report clock-report-final ci-flow eqcheck timing ir slvt \
+  check-floorplan check-cases check-clock-case clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -50,9 +50,9 @@ $(RESULTS)/1_synth.v: $(RESULTS)/1_synth.inputs
 	@grep -E '^(cells|registers|area|worst slack|cpu)' $(RESULTS)/1_synth.log
 
 # Layout stages, each from the checkpoint of the one before
-STAGES := 2_floorplan 3_pdn 4_scan_swap 5_place_global 6_scan_stitch 7_place_detail
+STAGES := 2_floorplan 3_pdn 4_scan_swap 5_place_global 6_scan_stitch 7_place_detail 8_cts 9_route_global 10_route_detail
 stage_script = flow/$(subst $(space),_,$(wordlist 2,3,$(subst _, ,$(1)))).tcl
-stage_threads = $(if $(filter 5_place_global 7_place_detail,$(1)),$(PLACE_THREADS),$(THREADS))
+stage_threads = $(if $(filter 5_place_global 7_place_detail 8_cts 9_route_global 10_route_detail,$(1)),$(PLACE_THREADS),$(THREADS))
 
 $(RESULTS)/2_floorplan.inputs: $(RESULTS)/1_synth.v flow/floorplan.tcl
 $(RESULTS)/3_pdn.inputs: $(RESULTS)/2_floorplan.odb flow/pdn.tcl
@@ -60,6 +60,9 @@ $(RESULTS)/4_scan_swap.inputs: $(RESULTS)/3_pdn.odb flow/scan_swap.tcl
 $(RESULTS)/5_place_global.inputs: $(RESULTS)/4_scan_swap.odb flow/place_global.tcl
 $(RESULTS)/6_scan_stitch.inputs: $(RESULTS)/5_place_global.odb flow/scan_stitch.tcl
 $(RESULTS)/7_place_detail.inputs: $(RESULTS)/6_scan_stitch.odb flow/place_detail.tcl
+$(RESULTS)/8_cts.inputs: $(RESULTS)/7_place_detail.odb flow/cts.tcl
+$(RESULTS)/9_route_global.inputs: $(RESULTS)/8_cts.odb flow/route_global.tcl
+$(RESULTS)/10_route_detail.inputs: $(RESULTS)/9_route_global.odb flow/route_detail.tcl
 
 $(foreach stage,$(STAGES),$(RESULTS)/$(stage).inputs): $(RESULTS)/%.inputs: flow/settings.tcl $(SDC_FILES) FORCE
 	$(inputs)
@@ -68,7 +71,7 @@ $(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(RESULTS)
 	@echo "layout: $*"
 	RESULTS=$(RESULTS) NETLIST=$(RESULTS)/1_synth.v $(call layout,$(call stage_threads,$*),$(call stage_script,$*)) \
 	  > $(RESULTS)/$*.log 2>&1 || (tail -20 $(RESULTS)/$*.log; exit 1)
-	@grep -E '^(floorplan|pdn|scan_swap|scan_stitch):|^worst slack|^tns|^Design area' $(RESULTS)/$*.log || true
+	@grep -E '^(floorplan|pdn|scan_swap|scan_stitch|cts|route_global|route_detail):|^worst slack|^tns|^Design area' $(RESULTS)/$*.log || true
 	$(call picture,$*)
 
 synth: $(RESULTS)/1_synth.v
@@ -76,6 +79,63 @@ floorplan: $(RESULTS)/2_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
 place_global: $(RESULTS)/6_scan_stitch.odb
 place: $(RESULTS)/7_place_detail.odb timing slvt check-floorplan
+cts: $(RESULTS)/8_cts.odb clock-report
+route: $(RESULTS)/10_route_detail.odb
+final: $(RESULTS)/final.gds
+
+# Final views, extracted timing and the GDS, merged with the cells' layout
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+$(RESULTS)/11_final.inputs: $(RESULTS)/10_route_detail.odb flow/final.tcl flow/gds_merge.py flow/settings.tcl \
+  $(SDC_FILES) FORCE
+	$(inputs)
+$(RESULTS)/final.gds: $(RESULTS)/11_final.inputs
+	@echo "layout: 11_final"
+	RESULTS=$(RESULTS) $(call layout,$(PLACE_THREADS),flow/final.tcl) > $(RESULTS)/11_final.log 2>&1 \
+	  || (tail -20 $(RESULTS)/11_final.log; exit 1)
+	@grep -E '^final:' $(RESULTS)/11_final.log || true
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(RESULTS)/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(foreach lef,$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(PLATFORM)/lef/$(macro).lef),--lef $(lef)) \
+	  $(foreach gds,$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds),--gds $(gds)) \
+	  --allow-empty fakeram --out $@.new > $(RESULTS)/gds_merge.log 2>&1 || (tail -20 $(RESULTS)/gds_merge.log; exit 1)
+	@cat $(RESULTS)/gds_merge.log
+	mv $@.new $@
+	$(call picture,final)
+
+# Clock tree: skew over every core_clk sink, macros included, and the reg_clk balance,
+# on the tree's estimates and on the extracted final layout
+define clock_report
+	RESULTS=$(RESULTS) STAGE=$(1) SPEF=$(2) $(call layout,$(THREADS),flow/clock_report.tcl) > $(RESULTS)/clock_report_$(1).log 2>&1; \
+	  status=$$$$?; grep '^clock_report:' $(RESULTS)/clock_report_$(1).log > $@.new; cat $@.new; \
+	  if [ $$$$status -ne 0 ]; then tail -5 $(RESULTS)/clock_report_$(1).log; exit 1; fi; mv $@.new $@
+endef
+$(RESULTS)/clock_report_8_cts.rpt: $(RESULTS)/8_cts.odb flow/clock_report.tcl
+	$(call clock_report,8_cts,)
+$(RESULTS)/clock_report_final.rpt: $(RESULTS)/final.gds flow/clock_report.tcl
+	$(call clock_report,final,$(RESULTS)/final.spef)
+clock-report: $(RESULTS)/clock_report_8_cts.rpt
+clock-report-final: $(RESULTS)/clock_report_final.rpt
+
+# The clock report on a tree with one macro clocked late, where it must fail
+check-clock-case: $(RESULTS)/8_cts.odb
+	@RESULTS=$(RESULTS) STAGE=8_cts EDIT=tests/cases/clock_late_macro.tcl $(call layout,$(THREADS),flow/clock_report.tcl) \
+	  > $(RESULTS)/clock_case.log 2>&1; status=$$?; grep '^clock_report:' $(RESULTS)/clock_case.log; \
+	  if [ $$status -eq 0 ]; then echo "check-clock-case: the late macro passed"; exit 1; fi; \
+	  if ! grep -q '^clock_report: FAIL .*core_clk skew' $(RESULTS)/clock_case.log; then \
+	    echo "check-clock-case: the report failed for another reason"; tail -5 $(RESULTS)/clock_case.log; exit 1; fi; \
+	  echo "check-clock-case: the late macro failed, as it must"
+
+# The whole sign-off, from a clean checkout to GDS, then the project's own checks
+SIGNOFF_OUT ?= build/signoff-full
+signoff:
+	rm -rf $(RESULTS)
+	$(MAKE) final
+	$(MAKE) clock-report-final
+	-signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
+	$(MAKE) reset-x
+	$(MAKE) scan-shift
+	$(MAKE) netlist-bist
+	@test "$$(cat $(SIGNOFF_OUT).status)" = 0
 
 # Checks of the placed design
 $(foreach mode,$(MODES),$(RESULTS)/timing_$(mode).rpt): $(RESULTS)/timing_%.rpt: $(RESULTS)/7_place_detail.odb \
@@ -134,7 +194,7 @@ FORCE:
 SIM_WORK := build/simchecks
 SIMULATOR = $(call simulate,{files},{top},{seed})
 STITCHED_NETLIST := $(RESULTS)/6_scan_stitch.v
-SIM_NETLIST ?= $(RESULTS)/7_place_detail.v
+SIM_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(RESULTS)/7_place_detail.v)
 
 .PHONY: reset-x scan-shift netlist-bist check-sims-fail
 

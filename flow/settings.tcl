@@ -100,3 +100,40 @@ set macro_setup_margin 150
 set signal_layers M2-M7
 set clock_layers M4-M7
 set power_layers {M1 M2 M5 M8 M9}
+
+# Fast corner, for hold after the clock tree
+set fast_liberty_files {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {SIMPLE INVBUF AO OA SEQ} {
+    lappend fast_liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]
+  }
+}
+foreach master $macro_masters {
+  lappend fast_liberty_files $platform/lib/NLDM/$master.lib
+}
+
+# Clock tree, built in LVT buffers without inverters so that every leaf net
+# carries the clock's own polarity and can take a macro clock pin
+set cts_modes {func shift capture bist}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+# The tree aims below the 80 ps skew target to leave room for the macros and
+# for routing. Slew aims at 60 ps, the sign-off limit at the typical corner.
+set clock_max_skew 50
+set clock_max_slew 60
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+# reg_clk is balanced to the mean core_clk insertion by delay buffers at its port
+set reg_clk_delay_buffer BUFx4_ASAP7_75t_L
+set reg_clk_balance 10
+set clock_skew_limit 80
+set clock_balance_limit 20
+# Hold margin over both corners. Extraction took about 10 ps of hold from the
+# estimates of global routing, and 10 ps left a miss of 0.6 ps at sign-off.
+set hold_margin 20
+
+# Routing
+set route_threads 8
+# Fill cells of every Vt, since a gap takes a filler of its neighbours' Vt
+set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

@@ -48,9 +48,40 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - not run
      - 63,907
      - 15,921 synthesized (macros included)
+   * - :doc:`first-route`, clock tree
+     - working tree after 3418481
+     - clock tree
+     - +11.0 (SS)
+     - 0
+     - +9.9 (FF, estimated wires)
+     - not run
+     - not run
+     - 67,380
+     - 17,953 (macros included)
+   * - :doc:`first-route`, global routing
+     - working tree after 3418481
+     - global routing
+     - +3.9 (SS)
+     - 0
+     - +10.4 (FF, estimated wires)
+     - 0
+     - not run
+     - 68,943
+     - 18,104 (macros included)
+   * - :doc:`first-route`, final
+     - working tree after 3418481
+     - GDS, sign-off FAIL
+     - +27.3 (SS, extracted)
+     - 0
+     - +0.2 (FF, extracted)
+     - 0
+     - 3 router, 503 deck (2 rules)
+     - 68,943
+     - 18,104 (macros included)
 
 .. toctree::
    :hidden:
 
    first-synthesis
    slot-count
+   first-route
