@@ -20,28 +20,35 @@ strip.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the protocol models, the
-constraints for all four modes and the flow through detailed placement are in
-place; clock tree, routing and GDS are the next work. Open items stand in
-`signoff/pending` with their figures.
+The design is not signed off. The RTL, the testbench, the protocol models,
+the constraints for all four modes and the flow to GDS are in place, and the
+first whole sign-off ran on the routed layout of commit 56ce271 with SIGNOFF
+FAIL. Timing, clocks, power, IR drop, equivalence and the RTL comparison
+passed there; hold at FF missed by 0.6 ps on one port path, and one short
+between the stacked residency macros, power-grid via DRC markers, a port
+without a buffer and unlisted crossings and structure items failed. Every
+open item stands in `signoff/pending` with its figure. The RTL is not frozen
+yet.
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| All-hit latency, ingress register to forward register | at most 7 cycles | 5 cycles | 6227889, `signoff run --only bench` |
+| All-hit latency, ingress register to forward register | at most 7 cycles | 5 cycles | 56ce271, first full sign-off |
 | All-hit throughput | at least 1000 per 1,000 cycles | 1000 | 6227889, `signoff run --only bench` |
-| Setup at SS, 1.0 GHz, func, capture and bist | slack of at least 0 | +33.0 ps placed, ideal clocks; not routed | d78c48f, `make place` |
-| Setup at SS, shift at 200 MHz | slack of at least 0 | +812.1 ps placed, ideal clocks | d78c48f, `make place` |
-| Paths into macros at placement | 150 ps to spare | 180.7 ps | d78c48f, `make place` |
-| Hold at SS and FF, every mode | slack of at least 0 | not run (no clock tree yet) | |
-| Outline | 4:1, 53% starting utilization | 351.648 x 86.400 um core, 4.07:1, 53.0% | d78c48f, `make place` |
-| SLVT share | at most 35% of cells | 0% (0 of 63,907) | d78c48f, `make place` |
-| Static IR at 1.25 times the heavier workload | 3% per rail (2.4% at the workload) | estimate 1.16% VDD, 1.28% VSS at 0.7 V with default activity | d78c48f, `make ir` |
+| Setup at SS, 1.0 GHz, func, capture and bist | slack of at least 0 | +43.1 ps routed and extracted | 56ce271, first full sign-off |
+| Setup at SS, shift at 200 MHz | slack of at least 0 | +808.8 ps | 56ce271, first full sign-off |
+| Hold at SS and FF, every mode | slack of at least 0 | SS +20.2 ps, FF -0.6 ps (one port path) | 56ce271, first full sign-off |
+| Clock skew, all sinks with macros | 80 ps | 46.5 ps at SS, 33.2 ps at FF (project script); 47.8 ps at the registers (sign-off) | 56ce271, `make clock-report-final` and first full sign-off |
+| reg_clk against the mean core_clk insertion | within 20 ps | -15.8 ps at SS | 56ce271, `make clock-report-final` |
+| Outline | 4:1, 53% starting utilization | 351.648 x 86.400 um core, 4.07:1, 53.0% at the floorplan | d78c48f, `make place` |
+| SLVT share | at most 35% of cells | 0% (0 of 63,907 placed) | d78c48f, `make place` |
+| Static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | 1.38% on the all-hit workload; the BIST workload is not yet compared | 56ce271, first full sign-off |
+| Power, all-hit workload | | 84.0 mW, of which 63.8 mW in macros | 56ce271, first full sign-off |
 | Scan chains | 16, none more than 1% over the average | 16 of 804 to 805 flops (0.09% from the average), 18 lockup latches | d78c48f, `make place` |
-| Scan wire | under 4% of routed signal wire | not routed yet | |
-| Clock skew, all sinks | 80 ps | no clock tree yet | |
-| Memory BIST on the netlist | passes and names a failing macro | passes, and names each of the 11 macros | placed netlist of 4edfcbe, `make netlist-bist` |
-| Placed cells | about 70,000 (corrected from 50,000) | 63,907 before clock tree and hold buffers | d78c48f, `make place` |
-| Sign-off, four modes | SIGNOFF PASS | not run yet | |
+| Scan wire | under 4% of routed signal wire | not measured yet | |
+| Memory BIST on the netlist | passes and names a failing macro | passes, and names each of the 11 macros, on the placed netlist | 4edfcbe, `make netlist-bist` |
+| Placed cells | about 70,000 (corrected from 50,000) | 68,943 routed, with 1,049 clock and 2,622 hold buffers | 56ce271, first full sign-off |
+| DRC and LVS | no class of error beyond a stock block's | 503 markers on M6.W.2 and V7.M7.EN.1 at power vias; LVS one short | 56ce271, first full sign-off |
+| Sign-off, four modes | SIGNOFF PASS | SIGNOFF FAIL | 56ce271, first full sign-off |
 
 ## Using the repository
 
