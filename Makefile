@@ -232,7 +232,7 @@ ci:
 	RESULTS=$(RESULTS) bash tests/run_ci.sh
 
 # The README's layout picture, from the last stage built
-LAST_DEF = $(lastword $(sort $(wildcard $(RESULTS)/[0-9]_*.def) $(wildcard $(RESULTS)/1[0-9]_*.def)))
+LAST_DEF = $(lastword $(sort $(wildcard $(RESULTS)/[0-9]_*.def)) $(sort $(wildcard $(RESULTS)/1[0-9]_*.def)) $(wildcard $(RESULTS)/final.def))
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAST_DEF) IMAGE=$(RESULTS)/readme_picture.png \
 	  openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/readme_picture.log 2>&1

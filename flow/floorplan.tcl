@@ -96,7 +96,10 @@ foreach column $columns width $column_widths {
     set bottom [expr {$top - $height}]
     place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $macro_orientation -exact
     puts [format "floorplan: %-34s %-16s at %8.3f %7.3f" [$inst getName] [[$inst getMaster] getName] $left $bottom]
-    set top $bottom
+
+    # Leave a gap under each stacked macro, because abutting macros box in
+    # the pins at the lower corner of the upper one's pin edge
+    set top [expr {$bottom - $stack_gap}]
   }
   set x [expr {$x + $width}]
 }

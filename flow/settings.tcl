@@ -38,6 +38,7 @@ set width_step 0.432
 # a group named in stacked_groups share one column.
 set macro_groups {u_dev_cache.* u_trans_cache.* u_res_cache.* u_pending.*}
 set stacked_groups {u_res_cache.*}
+set stack_gap 2.16
 set macro_orientation R0
 set macro_halo 1.08
 
