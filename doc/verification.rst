@@ -101,9 +101,9 @@ The redistributor model reads a vPE's pending table when the resident
 acknowledgement arrives and then clears it, as the new redistributor takes the
 interrupts. After each descheduled acknowledgement it sets three bits of its
 own, with odd vINTIDs and some in the lines the slice uses, and sends table
-written. The tests map only even vINTIDs, so the two sources never share a bit.
-Each run ends by making every vPE resident, which brings every pending bit to
-memory.
+written. Every test that deschedules a vPE maps only even vINTIDs, so the two
+sources never share a bit. Each run ends by making every vPE resident, which
+brings every pending bit to memory.
 
 Checks
 ------
@@ -155,7 +155,9 @@ Checks
        running, allowing three TCK periods for the status synchronizer
      - ``its_tb``
    * - Each acknowledgement of the expected kind, to the redistributor named in
-       the update, with the vPE entry's bytes written before it
+       the update, with the vPE entry's bytes written before it, and a resident
+       acknowledgement only with no write to the vPE's pending table
+       outstanding
      - ``its_redist``
    * - At most one doorbell in each non-resident period, to the redistributor
        that the entry names in that period, after doorbell rung is written,
@@ -166,6 +168,18 @@ Checks
    * - An all-hit translation reaches the forward register at most 7 edges
        after the ingress register
      - ``its_scoreboard``, in ``workload`` and ``mixed``
+   * - No table read in a second pass over keys that fit the caches, and no
+       read of a cached device or vPE entry for an ITT miss
+     - ``its_tb``, in ``workload`` and ``miss``
+   * - Every unmapped offset one bit away from a register reads as zero, and a
+       write there changes no register
+     - ``its_tb``, in ``reg_reset``
+   * - A SYNC completes while one pending line waits for table written and
+       the other lines can be evicted
+     - ``its_tb``, in ``residency``
+   * - A BIST drain writes back every dirty pending line, and a drain stopped
+       early keeps every line, so a later pend into one of them reads nothing
+     - ``its_tb``, in ``tap_reset``
 
 Runs
 ----
@@ -184,13 +198,18 @@ unused.
      - Covers
    * - ``workload``
      - Fills every way of every cache (1,024 devices, 1,024 translations, 256
-       vPEs), then offers an MSI every cycle over all of them for 20,000 cycles
-       with credits always available. Memory latency 20 to 40 cycles.
+       vPEs) with vINTIDs and redistributor IDs spread over all 16 bits. A
+       second pass over the keys must read no table. Then an MSI every cycle
+       over all keys for 20,000 cycles, in a new random order on each pass,
+       with credits always available. Last, a second event of every device,
+       which must read its ITT entry alone. Memory latency 20 to 40 cycles.
      - Throughput and latency goals, power window
    * - ``miss``
-     - Device, ITT and vPE misses walked to completion. Forty MSIs to one cold
-       key, and six events of one cold device interleaved, must read each
-       table entry once. 108 cold misses back to back at 150 to 200 cycles of
+     - Device, ITT and vPE misses walked to completion. Forty cold devices
+       walked at once, so that every slot walks one, then a second event of
+       each, which must read its ITT entry alone. Forty MSIs to one cold key,
+       and six events of one cold device interleaved, must read each table
+       entry once. 108 cold misses back to back at 150 to 200 cycles of
        latency fill the slots, with an invalidate-all while they are full.
        648 ITT misses over cached devices and vPEs give the miss throughput at
        30 to 50 cycles of latency.
@@ -208,7 +227,16 @@ unused.
        vPE unmapped and mapped again, several entries changed and one unmapped
        under one invalidate-all, and SYNC. Then three MSIs to a cold key with an
        invalidation of the key, its device or everything 0 to 40 cycles later,
-       while the first walks and the others are parked.
+       while the first walks and the others are parked. Four devices that fill
+       set 0 of the device and translation caches and two vPEs that fill set 0
+       of the residency cache are changed, invalidated by each kind of command
+       and looked up again at once, at 40 to 60 cycles of latency. A key's ITT
+       walk is answered with its entry already changed, and each kind of
+       invalidation follows the response by 0 to 23 cycles, which brings the
+       key to the translation in its slot and in every stage. Last, with the
+       credits used up and every slot holding a translation, a key, a device,
+       a vPE (made invalid) and everything are changed and invalidated before
+       the credits return.
      - R2-4
    * - ``residency``
      - Six busy vPEs with vINTIDs over sixteen lines each, more lines than the
@@ -217,7 +245,11 @@ unused.
        non-resident vPE with a resident update 0 to 7 cycles after them. A vPE
        whose table is awaited has its residency entry evicted by two vPEs of
        its set and invalidated by vPE and by invalidate-all before table
-       written is sent.
+       written is sent. Last, one vPE pends into 48 lines, more than the
+       buffer holds, while a line of another waits for table written, and a
+       SYNC must complete within 5,000 cycles. Then 31 vPEs hold one dirty
+       line each and are made resident one at a time at 40 to 60 cycles of
+       latency, so that every line of the buffer is flushed alone.
      - DR-02, DR-06, DR-07, DR-08, DR-09, R2-2, R2-3
    * - ``core_reset``
      - Twice, with misses outstanding at 60 to 120 cycles of latency and
@@ -228,9 +260,11 @@ unused.
        MSIs are offered throughout. A residency handshake follows.
      - DR-03, DR-04, R2-6
    * - ``reg_reset``
-     - A write and a read in one cycle, unmapped offsets and table-base low
-       bits. The register port reset alone during a write, during a read and
-       while idle, under traffic, each with a read offered from the release so
+     - Every unmapped offset one bit away from a register read and written
+       with the register's complement, with four counters non-zero. A write
+       and a read in one cycle, unmapped offsets and table-base low bits. The
+       register port reset alone during a write, during a read and while
+       idle, under traffic, each with a read offered from the release so
        that it stands in the first cycle after the reset ends, and the
        configuration checked kept. ``CTRL.ENABLE`` cleared and set and
        ``FORWARDED`` and ``STATUS`` read under traffic.
@@ -238,10 +272,11 @@ unused.
    * - ``tap_reset``
      - The TAP reset with ``tap_tck`` stopped, scans that pause halfway, BYPASS
        for an unlisted instruction, then the TAP reset during a BIST drain held
-       by a line waiting for table written, and during a run with a table
-       changed, each followed at once by an IDCODE read. Then a run stopped by
-       clearing the start bit. The ports must reopen and the caches be cleared
-       each time.
+       by a line waiting for table written, with another vPE's dirty lines in
+       the other 31, which are then pended into one at a time, and during a
+       run with a table changed, each followed at once by an IDCODE read. Then
+       a run stopped by clearing the start bit. The ports must reopen each
+       time, and the stopped drain must have kept every pending line.
      - DR-04
    * - ``bist``
      - BIST started through the TAP under traffic, with two vPEs descheduled
@@ -256,10 +291,14 @@ unused.
      - BIST naming a failing macro
    * - ``errors``
      - IDs out of range, an unmapped device, events outside ITTs of size 4 and
-       0, an ITT size above 16, an invalid ITT entry, an invalid vPE, memory
+       0, an ITT size above 16, the events just inside and just outside ITTs
+       of every size from 0 to 17, 30 and 31 on cached device entries in
+       every way, an invalid ITT entry, an invalid vPE, memory
        errors on device, ITT and vPE walks and on pending line fetches, five
        residency protocol errors, seven command errors and four commands with
-       unused fields out of range. Every counter is read back.
+       unused fields out of range. Each kind of walked drop is also sent as
+       30 cold translations at once, so that every slot walks it. Every
+       counter is read back.
      - Errors and counters
    * - ``drain``
      - SYNC under traffic, then BIST started while a line waits for table
@@ -324,13 +363,18 @@ the clock gate, and run each test:
 
 A run prints its progress with the cycle count in brackets, every failed check
 as it happens (up to 30), its figures and the verdict last. For ``bist_fail``
-add ``+sram_fail=u_trans_cache.u_way2 +sram_fail_bit=5``. The build takes
-about two minutes and all twelve runs together about 3 s.
+add ``+sram_fail=u_trans_cache.u_way2 +sram_fail_bit=5``. A macro model fails
+when its instance path contains the ``+sram_fail`` name and the bit lies in its
+word, and the bench expects the fail bits by the same rule, so ``u_way1``
+selects way 1 of all three caches and ``u_macro`` all eleven macros. The build
+takes about two minutes and all twelve runs together 5 to 6 s.
 
 Results
 -------
 
-On the RTL of commit 08e8b44, run one after another with ``+period_ns=1.0``:
+On the RTL of commit 99b461c (24 slots), as ``signoff run
+signoff/fujairah_its.toml --only bench`` ran them with ``+verilator+seed+1``
+and ``+period_ns=1``. The twelve runs took 5.6 s together.
 
 .. list-table::
    :header-rows: 1
@@ -340,62 +384,118 @@ On the RTL of commit 08e8b44, run one after another with ``+period_ns=1.0``:
      - Time (s)
      - Result
    * - ``workload``
-     - 26,487
-     - 0.67
+     - 29,069
+     - 1.25
      - pass: ``hit_latency_cycles`` 5, ``hit_translations_per_kcycle`` 1000
    * - ``miss``
-     - 4,879
-     - 0.26
-     - pass: ``miss_translations_per_kcycle`` 449
+     - 6,329
+     - 0.30
+     - pass: ``miss_translations_per_kcycle`` 362
    * - ``mixed``
-     - 10,785
-     - 0.34
+     - 11,203
+     - 0.40
      - pass: ``hit_latency_cycles`` 5
    * - ``invalidate``
-     - 8,125
-     - 0.19
+     - 25,505
+     - 0.73
      - pass
    * - ``residency``
-     - 10,705
-     - 0.26
+     - 30,963
+     - 0.80
      - pass
    * - ``core_reset``
-     - 6,847
-     - 0.15
-     - fail: ``fwd_active`` and ``mreq_valid`` high in the first cycle after
-       the edge where the core logic enters reset
+     - 7,141
+     - 0.18
+     - pass
    * - ``reg_reset``
-     - 2,029
-     - 0.07
+     - 4,441
+     - 0.15
      - pass
    * - ``tap_reset``
-     - 14,233
-     - 0.28
+     - 20,289
+     - 0.65
      - pass
    * - ``bist``
-     - 8,507
-     - 0.24
+     - 8,705
+     - 0.37
      - pass
    * - ``bist_fail``
      - 4,677
-     - 0.11
+     - 0.23
      - pass
    * - ``errors``
-     - 3,885
-     - 0.09
-     - pass
-   * - ``drain``
-     - 8,539
+     - 6,343
      - 0.20
      - pass
+   * - ``drain``
+     - 8,689
+     - 0.35
+     - pass
 
-Every run was also repeated with 40 other seeds, with the same results, and
-with all variables started at ones and at random values, where the runs passed
-once the design's own assertions were switched off (one of them fires before
-the first reset has acted). A copy of the bench that corrupts one interrupt's
-vINTID, hides or repeats one interrupt, clears one pending write-back, widens
-one vPE entry write, misaligns one request address or alters completion tags
-failed each time. ``signoff`` itself was not run.
+Every run also passed with ``+verilator+seed+2`` to ``+verilator+seed+41``,
+with all variables started at ones, and with random starts from three seeds.
+The last two need ``+verilator+noassert``, because the slot table's assertion
+that no slot holds a device and a vPE entry fires before the first reset has
+acted. Each check added with the mutant tests below was seen to fail on the
+mutant or on an edited copy of the RTL that it was written for. The copies of
+the bench that corrupt one interrupt's vINTID, hide or repeat one interrupt,
+clear one pending write-back, widen one vPE entry write, misalign one request
+address or alter completion tags were run on the bench of commit 08e8b44 only.
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/fujairah_its.toml --only mutants`` on the same RTL and
+bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules (26 of 30 needed)
+     - Control logic (14 of 20 needed)
+   * - Default
+     - 29 of 30 (3 proved equivalent, 1 set aside)
+     - 18 of 20
+   * - ``--seed 2``
+     - 27 of 30 (1 proved equivalent, 1 set aside)
+     - 19 of 20
+
+The survivors of both draws are listed below with the reason each is left. The
+reasons come from reading the RTL against *Fujairah-ITS interface*. No run
+shows them, except for the two BIST survivors.
+
+- ``u_slots.g_slot[5].hold_doorbell`` inverted (default draw). The flag only
+  decides when a held translation wakes. An early wake replays it into the
+  same wait, and a late one delays it by a cycle. Either costs at most a replay
+  bubble on ``msi_ready``, which the interface allows.
+- ``u_axi_slave.ports_open`` ignoring the register port reset (default draw).
+  The AXI ready outputs are gated by the synchronized reset and stay low
+  through it. The only change is that they rise in the first ``reg_clk`` cycle
+  after the reset ends instead of the second, and the interface fixes neither.
+- The BIST enable register of ``u_trans_cache.u_way1`` held in reset (default
+  draw), and the BIST active register of ``u_dev_cache.u_way2`` never set
+  (``--seed 2``). Both macros then sit out March C- and never fail, which shows
+  only when a failing bit is injected into that macro. ``bist_fail`` injects
+  one into ``u_trans_cache.u_way2`` alone. The bench takes any
+  ``+sram_fail`` name that the macro models match, and with
+  ``+sram_fail=u_macro`` all eleven fail and ``bist_fail`` catches both.
+- ``u_mbist.armed`` cleared whenever start is high (``--seed 2``). It loses a
+  rise of the start bit only while an aborted run is still ending, which takes
+  about 20 ``core_clk`` cycles. At 1.0 GHz and a ``tap_tck`` of at most
+  50 MHz, the start bit cannot fall and rise again within that time.
+- ``u_command.key_write`` held at 1 (``--seed 2``). An invalidation key then
+  also waits for the memory port to take the command unit's request. The
+  command unit has no request of its own while it runs an invalidation, so
+  that port is always ready and no cycle changes.
+- ``u_pending.writeback_want`` taking ``req_avail`` as 1 for a row known to be
+  zero (``--seed 2``). Such a row exists only after a pending line fetch
+  failed. A request is lost only when that write-back starts while another
+  line's fetch request waits for the memory port. No run arranges this, so it
+  is a gap in the bench, not a change the interface allows.
+
+The set-aside mutants are clock gate test enables stuck at 0, which show only
+when ``scan_en`` rises.
 
 Limits
 ------
@@ -408,10 +508,10 @@ The bench does not check the following:
 - The time at which a pend was decided. It is bounded only by the next SYNC,
   so a pend decided from a stale entry just before an invalidation completes
   can go unseen.
-- That an invalidation kills translations in each stage S1 to S5 and in the
-  slots. The tests place invalidations at random times under traffic to the
-  keys concerned, but which stage held a translation cannot be seen at the
-  ports.
+- Which stage held a translation when an invalidation met it. ``invalidate``
+  sweeps the key over the 24 cycles after a walk response and holds a
+  translation in every slot, so every stage and the slots are met, but no
+  check names the stage.
 - That a register access passed to the core domain before a register port
   reset completes, because its effect cannot be told from the access not
   having happened.
