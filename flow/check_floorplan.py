@@ -298,8 +298,9 @@ def main():
             if a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6:
                 report.check(False, f"{names[first]} and {names[second]} do not overlap")
     tops = sorted({round(box[3], 3) for box in boxes.values()})
-    flush = all(abs(box[3] - core[3]) < 1e-3 or any(abs(box[3] - other[1]) < 1e-3 and abs(box[0] - other[0]) < 1e-3
-                                                    for other in boxes.values())
+    gap = float(settings.get("stack_gap", "0"))
+    flush = all(abs(box[3] - core[3]) < 1e-3
+                or any(abs(box[3] + gap - other[1]) < 1e-3 and abs(box[0] - other[0]) < 1e-3 for other in boxes.values())
                 for box in boxes.values())
     report.check(flush, f"every macro column is flush with the north core edge at {core[3]:.3f} um (tops {tops})")
     groups = tcl_list(settings, settings["macro_groups"])
