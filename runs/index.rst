@@ -78,6 +78,16 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - 3 router, 503 deck (2 rules)
      - 68,943
      - 18,104 (macros included)
+   * - :doc:`second-route`
+     - b15fdee
+     - GDS, partial sign-off
+     - +22.3 (flow, extracted)
+     - 0
+     - +11.1 at FF
+     - 0 at the end of global routing
+     - 0 router violations; DRC not run
+     - not recorded
+     - not recorded
 
 .. toctree::
    :hidden:
@@ -85,3 +95,4 @@ clock tree is built. Cells are placed cells, fill and taps aside.
    first-synthesis
    slot-count
    first-route
+   second-route

@@ -21,24 +21,23 @@ strip.
 ## Status
 
 The design is not signed off. The RTL, the testbench, the protocol models,
-the constraints for all four modes and the flow to GDS are in place, and the
-first whole sign-off ran on the routed layout of commit 56ce271 with SIGNOFF
-FAIL. Timing, clocks, power, IR drop, equivalence and the RTL comparison
-passed there; hold at FF missed by 0.6 ps on one port path, and one short
-between the stacked residency macros, power-grid via DRC markers, a port
-without a buffer and unlisted crossings and structure items failed. Every
-open item stands in `signoff/pending` with its figure. The RTL is not frozen
-yet.
+the constraints for all four modes and the flow to GDS are in place. The first
+whole sign-off ran on the routed layout of commit 56ce271 and failed; a second
+layout (commit b15fdee) then cleared its short and its hold miss, and the
+checks rerun on it (structure, crossings, routing, slack, electrical, clocks)
+pass except for one reset port without a buffer. DRC at the power grid's via
+stacks, LVS and the gate-level simulations are still open. Every open item
+stands in `signoff/pending` with its figure. The RTL is not frozen yet.
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
 | All-hit latency, ingress register to forward register | at most 7 cycles | 5 cycles | 56ce271, first full sign-off |
-| All-hit throughput | at least 1000 per 1,000 cycles | 1000 | 6227889, `signoff run --only bench` |
-| Setup at SS, 1.0 GHz, func, capture and bist | slack of at least 0 | +43.1 ps routed and extracted | 56ce271, first full sign-off |
+| All-hit throughput | at least 1000 per 1,000 cycles | 1000 | 56ce271, first full sign-off |
+| Setup at SS, 1.0 GHz, func, capture and bist | slack of at least 0 | +43.1 ps on the first layout; +22.3 ps (flow) and every setup item of sign-off's slack check on the second | 56ce271, first full sign-off; b15fdee, `signoff run --only slack` |
 | Setup at SS, shift at 200 MHz | slack of at least 0 | +808.8 ps | 56ce271, first full sign-off |
-| Hold at SS and FF, every mode | slack of at least 0 | SS +20.2 ps, FF -0.6 ps (one port path) | 56ce271, first full sign-off |
-| Clock skew, all sinks with macros | 80 ps | 46.5 ps at SS, 33.2 ps at FF (project script); 47.8 ps at the registers (sign-off) | 56ce271, `make clock-report-final` and first full sign-off |
-| reg_clk against the mean core_clk insertion | within 20 ps | -15.8 ps at SS | 56ce271, `make clock-report-final` |
+| Hold at SS and FF, every mode | slack of at least 0 | FF +11.1 ps (flow), and every hold item of sign-off's slack check passes | b15fdee, `make final` and `signoff run --only slack` |
+| Clock skew, all sinks with macros | 80 ps | 50.8 ps at SS, 40.7 ps at FF | b15fdee, `make clock-report-final` |
+| reg_clk against the mean core_clk insertion | within 20 ps | -14.7 ps at SS | b15fdee, `make clock-report-final` |
 | Outline | 4:1, 53% starting utilization | 351.648 x 86.400 um core, 4.07:1, 53.0% at the floorplan | d78c48f, `make place` |
 | SLVT share | at most 35% of cells | 0% (0 of 63,907 placed) | d78c48f, `make place` |
 | Static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | 1.38% on the all-hit workload; the BIST workload is not yet compared | 56ce271, first full sign-off |
@@ -47,8 +46,9 @@ yet.
 | Scan wire | under 4% of routed signal wire | not measured yet | |
 | Memory BIST on the netlist | passes and names a failing macro | passes, and names each of the 11 macros, on the placed netlist | 4edfcbe, `make netlist-bist` |
 | Placed cells | about 70,000 (corrected from 50,000) | 68,943 routed, with 1,049 clock and 2,622 hold buffers | 56ce271, first full sign-off |
-| DRC and LVS | no class of error beyond a stock block's | 503 markers on M6.W.2 and V7.M7.EN.1 at power vias; LVS one short | 56ce271, first full sign-off |
-| Sign-off, four modes | SIGNOFF PASS | SIGNOFF FAIL | 56ce271, first full sign-off |
+| Routing | no violation | 0 router violations | b15fdee, `signoff run --only routing` |
+| DRC and LVS | no class of error beyond a stock block's | 503 markers on M6.W.2 and V7.M7.EN.1 at power vias, and one short in LVS, on the first layout; not rerun | 56ce271, first full sign-off |
+| Sign-off, four modes | SIGNOFF PASS | SIGNOFF FAIL on the first layout; not rerun whole on the second | 56ce271, first full sign-off |
 
 ## Using the repository
 
