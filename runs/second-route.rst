@@ -38,7 +38,8 @@ routing and every setup and hold item in all four modes at SS, TT and FF. It
 also passed structure and crossings with the entries added to the
 configuration for lockup latches, constant outputs, unread inputs, the test
 clock's synchronizers and the resets by mode, and with core_clk and reg_clk
-declared related. Its only remaining failure is the port buffer:
+declared related. The clocks check of that run had not finished when this record was
+written. Its only failure among the checks that finished is the port buffer:
 
 .. code-block:: text
 

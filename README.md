@@ -24,8 +24,9 @@ The design is not signed off. The RTL, the testbench, the protocol models,
 the constraints for all four modes and the flow to GDS are in place. The first
 whole sign-off ran on the routed layout of commit 56ce271 and failed; a second
 layout (commit b15fdee) then cleared its short and its hold miss, and the
-checks rerun on it (structure, crossings, routing, slack, electrical, clocks)
-pass except for one reset port without a buffer. DRC at the power grid's via
+checks rerun on it (structure, crossings, routing, slack and electrical)
+pass except for one reset port without a buffer; the clocks check of that run
+had not finished when this was written. DRC at the power grid's via
 stacks, LVS and the gate-level simulations are still open. Every open item
 stands in `signoff/pending` with its figure. The RTL is not frozen yet.
 
