@@ -57,7 +57,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The default via arrays above M5 break the deck's cut spacing, so the stacks take wider cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# A stack from an M5 strap to an M8 strap would fill their whole crossing, and its M6 and M7
+# landings would then be as tall as the M8 strap: M6 may be at most 640 nm across its length,
+# and each V7 needs 11 nm of M7 beyond it. Seven rows of cuts keep every landing 522 nm tall,
+# with the same rows on each layer of the stack.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $m5_m8_via_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the macros' M4 supply stripes to the M5 straps that cross them

@@ -69,6 +69,8 @@ set m8_strap {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
 # M8 straps over the macro row, wider where the macros draw their current
 set m8_row_strap {width 2.0 spacing 1.0 pitch 6.0}
 set m9_strap {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
+# Rows of cuts in each via stack from M5 to M8: (7 - 1) x 78 nm + 32 nm + 2 x 11 nm = 522 nm of M6
+set m5_m8_via_rows 7
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 # Bumps at a 50 um pitch, VDD and VSS alternating, with 20 um pads, centred on the core
