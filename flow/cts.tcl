@@ -42,6 +42,8 @@ foreach port [all_inputs -no_clocks] {
   set name [string map {[ _ ] _} [get_full_name $port]]
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_input_buffer \
     -net_name ${name}_buffered -location [list $x $y]
+  # Timing repair may take out a buffer that it judges idle: this one stays
+  set_dont_touch [get_cells ${name}_input_buffer]
   puts "cts: input [get_full_name $port] had no buffer, one was inserted"
 }
 
