@@ -146,8 +146,8 @@ def next_scan_cell(net, loads, layout, pins_of, depth=0, inverted=False):
         master = layout["components"].get(instance, ("",))[0]
         if not inverted and (pin == "SI" or (pin == "D" and master.startswith("DLL"))):
             return (instance, pin, master), None
-        if pin == "A" and re.match(r"(BUF|HB|INV)", master):
-            repeaters.append((instance, master.startswith("INV")))
+        if pin == "A" and re.match(r"(CK)?(BUF|HB|INV)", master):
+            repeaters.append((instance, bool(re.match(r"(CK)?INV", master))))
     if depth < 32:
         for instance, inverts in repeaters:
             step, port = next_scan_cell(pins_of[instance]["Y"], loads, layout, pins_of, depth + 1, inverted != inverts)
