@@ -17,7 +17,8 @@ export THREADS FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place_global place cts route final signoff clock-report clock-report-final ci-flow eqcheck timing ir slvt \
+.PHONY: all synth floorplan pdn place_global place cts route final signoff clock-report clock-report-final ci-flow equivalence timing ir slvt \
+  scan-wire check-scan-wire-case check-scan-wire-fail floorplan-final slvt-final \
   check-floorplan check-cases check-clock-case clean FORCE
 .DELETE_ON_ERROR:
 
@@ -106,8 +107,8 @@ $(RESULTS)/final.gds: $(RESULTS)/11_final.inputs
 # on the tree's estimates and on the extracted final layout
 define clock_report
 	RESULTS=$(RESULTS) STAGE=$(1) SPEF=$(2) $(call layout,$(THREADS),flow/clock_report.tcl) > $(RESULTS)/clock_report_$(1).log 2>&1; \
-	  status=$$$$?; grep '^clock_report:' $(RESULTS)/clock_report_$(1).log > $@.new; cat $@.new; \
-	  if [ $$$$status -ne 0 ]; then tail -5 $(RESULTS)/clock_report_$(1).log; exit 1; fi; mv $@.new $@
+	  status=$$?; grep '^clock_report:' $(RESULTS)/clock_report_$(1).log > $@.new; cat $@.new; \
+	  if [ $$status -ne 0 ]; then tail -5 $(RESULTS)/clock_report_$(1).log; exit 1; fi; mv $@.new $@
 endef
 $(RESULTS)/clock_report_8_cts.rpt: $(RESULTS)/8_cts.odb flow/clock_report.tcl
 	$(call clock_report,8_cts,)
@@ -115,6 +116,29 @@ $(RESULTS)/clock_report_final.rpt: $(RESULTS)/final.gds flow/clock_report.tcl
 	$(call clock_report,final,$(RESULTS)/final.spef)
 clock-report: $(RESULTS)/clock_report_8_cts.rpt
 clock-report-final: $(RESULTS)/clock_report_final.rpt
+
+# Scan chain wire against the routed signal wire, traced on the routed DEF
+SCAN_WIRE := $(PYTHON) flow/scan_wire.py $(foreach lef,$(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(PLATFORM)/lef/$(macro).lef),--lef $(lef))
+scan-wire: $(RESULTS)/final.gds
+	$(SCAN_WIRE) --def $(RESULTS)/final.def
+
+# The scan wire check on an input where it must fail: exit status $(2) and the message $(3)
+define scan_wire_must_fail
+	@output=$$($(SCAN_WIRE) --def $(1) 2>&1); status=$$?; printf '%s\n' "$$output" | grep -E '^scan_wire: (ERROR|PASS|FAIL)'; \
+	  if [ $$status -ne $(2) ] || ! printf '%s\n' "$$output" | grep -qE '$(3)'; then \
+	    echo "$@: $(1) did not fail as it must"; exit 1; fi; \
+	  echo "$@: $(1) failed, as it must"
+endef
+
+# The scan wire check on the placed layout, which has no routing
+check-scan-wire-case: $(RESULTS)/7_place_detail.odb
+	$(call scan_wire_must_fail,$(RESULTS)/7_place_detail.def,2,^scan_wire: ERROR [0-9]+ nets with two or more pins have no routing)
+
+# The scan wire check on a layout whose scan branch to one SI pin detours
+check-scan-wire-fail:
+	$(call scan_wire_must_fail,tests/cases/scan_wire_detour.def,1,^scan_wire: FAIL )
 
 # The clock report on a tree with one macro clocked late, where it must fail
 check-clock-case: $(RESULTS)/8_cts.odb
@@ -127,15 +151,24 @@ check-clock-case: $(RESULTS)/8_cts.odb
 
 # The whole sign-off, from a clean checkout to GDS, then the project's own checks
 SIGNOFF_OUT ?= build/signoff-full
+PROJECT_CHECKS := clock-report-final floorplan-final slvt-final scan-wire workload-power reset-x scan-shift netlist-bist
 signoff:
-	rm -rf $(RESULTS)
+	rm -rf $(RESULTS) $(SIGNOFF_OUT).checks
 	$(MAKE) final
-	$(MAKE) clock-report-final
-	-signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).status
-	$(MAKE) reset-x
-	$(MAKE) scan-shift
-	$(MAKE) netlist-bist
-	@test "$$(cat $(SIGNOFF_OUT).status)" = 0
+	-signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; tail -3 $(SIGNOFF_OUT).log
+	@for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "signoff: $$check passed" >> $(SIGNOFF_OUT).checks; \
+	  else echo "signoff: $$check FAILED" >> $(SIGNOFF_OUT).checks; fi; \
+	done
+	@cat $(SIGNOFF_OUT).checks
+	@grep -h '^SIGNOFF' $(SIGNOFF_OUT).log
+	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log && ! grep -q FAILED $(SIGNOFF_OUT).checks
+
+# Floorplan, scan and SLVT checks on the final layout
+floorplan-final: $(RESULTS)/final.gds
+	$(PYTHON) flow/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/final.def --legal
+slvt-final: $(RESULTS)/final.gds
+	$(PYTHON) flow/slvt_share.py $(RESULTS)/final.def
 
 # Checks of the placed design
 $(foreach mode,$(MODES),$(RESULTS)/timing_$(mode).rpt): $(RESULTS)/timing_%.rpt: $(RESULTS)/7_place_detail.odb \
@@ -181,7 +214,7 @@ ci-flow: $(RESULTS)/6_scan_stitch.odb
 	$(PYTHON) flow/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/6_scan_stitch.def
 
 # Equivalence of the last netlist of the CI flow with the RTL
-eqcheck: $(RESULTS)/6_scan_stitch.odb
+equivalence: $(RESULTS)/6_scan_stitch.odb
 	$(call equivalence,$(realpath build)/$(RUN)/equivalence,$(RESULTS)/6_scan_stitch.v,$(RESULTS)/stages,\
 	  $(addprefix $(SNAPSHOT)/,$(notdir $(SOURCES))),$(LIBERTY))
 
@@ -196,7 +229,7 @@ SIMULATOR = $(call simulate,{files},{top},{seed})
 STITCHED_NETLIST := $(RESULTS)/6_scan_stitch.v
 SIM_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(RESULTS)/7_place_detail.v)
 
-.PHONY: reset-x scan-shift netlist-bist check-sims-fail
+.PHONY: reset-x scan-shift netlist-bist check-sims-fail workload-power check-power-fail
 
 reset-x:
 	$(PYTHON) tests/reset_x.py --simulator '$(SIMULATOR)' --netlist $(STITCHED_NETLIST) --work $(SIM_WORK)/reset_x
@@ -206,6 +239,22 @@ scan-shift:
 
 netlist-bist:
 	$(PYTHON) tests/netlist_bist.py --simulator '$(SIMULATOR)' --netlist $(SIM_NETLIST) --work $(SIM_WORK)/netlist_bist
+
+# Power of the all-hit workload and of memory BIST from the netlist's activity, to choose the
+# IR workload: on the final layout with its parasitics, or on the placed one before final exists
+POWER_STAGE ?= $(if $(wildcard $(RESULTS)/final.odb),final,7_place_detail)
+POWER_WORK ?= $(SIM_WORK)/workload_power
+POWER_INPUTS = --simulator '$(SIMULATOR)' --layout '$(call layout,$(THREADS),{script})' \
+  --netlist $(RESULTS)/$(POWER_STAGE).v --db $(RESULTS)/$(POWER_STAGE).odb \
+  $(if $(filter final,$(POWER_STAGE)),--spef $(RESULTS)/final.spef)
+
+workload-power:
+	$(PYTHON) tests/workload_power.py $(POWER_INPUTS) --work $(POWER_WORK)
+
+# The power check on an activity run that stops halfway through the BIST window, where it must fail
+check-power-fail:
+	$(PYTHON) tests/workload_power.py $(POWER_INPUTS) --work $(POWER_WORK)_bad --workloads bist \
+	  --sim-source tests/cases/workload_power_truncated.sv --must-fail 'activity of bist ends at .* before the window'
 
 # Each check on its bad input, where it must fail with the failure named
 check-sims-fail:

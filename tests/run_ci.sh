@@ -36,7 +36,7 @@ mkdir -p build
 step lock-design-bench-coverage-mutants verdict build/ci_function.log \
   --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step flow-through-global-placement make ci-flow
-step equivalence make eqcheck
+step equivalence make equivalence
 step early-signoff verdict build/ci_early.log --early "$results/6_scan_stitch.def" --out build/signoff-early
 step floorplan-checks-on-bad-inputs make check-cases
 step four-state-reset make reset-x
