@@ -42,8 +42,18 @@ foreach port [all_inputs -no_clocks] {
   set name [string map {[ _ ] _} [get_full_name $port]]
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_input_buffer \
     -net_name ${name}_buffered -location [list $x $y]
-  # Timing repair may take out a buffer that it judges idle: this one stays
-  set_dont_touch [get_cells ${name}_input_buffer]
+  # Keep the buffer through timing repair, which takes it out as idle. The
+  # inserted instance carries a number after the name given.
+  set kept 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match ${name}_input_buffer* [[$iterm getInst] getName]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+      incr kept
+    }
+  }
+  if {$kept != 1} {
+    error "cts: $kept buffers found on input [get_full_name $port]"
+  }
   puts "cts: input [get_full_name $port] had no buffer, one was inserted"
 }
 
