@@ -151,14 +151,18 @@ check-clock-case: $(RESULTS)/8_cts.odb
 
 # The whole sign-off, from a clean checkout to GDS, then the project's own checks
 SIGNOFF_OUT ?= build/signoff-full
+# --record writes the run's figures to runs/signoff.csv, for a release run
+SIGNOFF_ARGS ?=
 PROJECT_CHECKS := clock-report-final floorplan-final slvt-final scan-wire workload-power reset-x scan-shift netlist-bist
 signoff:
-	rm -rf $(RESULTS) $(SIGNOFF_OUT).checks
+	rm -rf $(RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
 	$(MAKE) final
-	-signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; tail -3 $(SIGNOFF_OUT).log
-	@for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then echo "signoff: $$check passed" >> $(SIGNOFF_OUT).checks; \
+	-signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; tail -3 $(SIGNOFF_OUT).log
+	@mkdir -p $(SIGNOFF_OUT)-checks; for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)-checks/$$check.log 2>&1; \
+	  then echo "signoff: $$check passed" >> $(SIGNOFF_OUT).checks; \
 	  else echo "signoff: $$check FAILED" >> $(SIGNOFF_OUT).checks; fi; \
+	  tail -2 $(SIGNOFF_OUT)-checks/$$check.log; \
 	done
 	@cat $(SIGNOFF_OUT).checks
 	@grep -h '^SIGNOFF' $(SIGNOFF_OUT).log

@@ -39,6 +39,7 @@ step flow-through-global-placement make ci-flow
 step equivalence make equivalence
 step early-signoff verdict build/ci_early.log --early "$results/6_scan_stitch.def" --out build/signoff-early
 step floorplan-checks-on-bad-inputs make check-cases
+step scan-wire-on-a-bad-input make check-scan-wire-fail
 step four-state-reset make reset-x
 
 echo "ci:${failures:- no failures}"
