@@ -488,8 +488,11 @@ The scan ports sit on the east edge, so every chain runs out from that edge and
 back. By a rough count, the chains need 15 to 20 mm of wire, at about 1 um
 between neighbouring scan flip-flops and about 5 mm for the runs to and from
 the east edge. The routed signal wire is expected at 350 to 450 mm, which puts
-the scan wire at 4 to 5% of it, at or just above the limit of 4%. The first
-routed run measures both.
+the scan wire at 4 to 5% of it, at or just above the limit of 4%. On the
+routed layout at RTL freeze, the wire that serves only the chains is 17.2 mm
+of 519.7 mm of signal wire, 3.32% (*Runs*, "Third routed pass"). On a net that
+a scan input shares with logic, only the branch from the scan input to the
+net's first junction counts.
 
 The TAP has the instructions ``IDCODE``, ``BYPASS``, ``BIST_CTRL`` and
 ``BIST_STATUS`` (*Fujairah-ITS interface*, "Test access port and memory
@@ -509,9 +512,8 @@ Floorplan
 The core is a strip four times as long as it is tall, with the long edges north
 and south. The north edge faces the root complex and the south edge faces the
 mesh stop. The outline follows from the synthesized netlist at 53% starting
-utilization and is fixed at RTL freeze. With the estimate in `Area and
-outline`_ the core is 349.49 um by 86.40 um, inside a die 2.16 um larger on
-every side.
+utilization and is fixed at RTL freeze. The frozen core is 351.648 um by
+86.400 um, inside a die 2.16 um larger on every side (`Area and outline`_).
 
 The eleven macros form one row along the north edge, in data-flow order from
 west to east: the four device cache ways, the four translation cache ways, the
@@ -627,6 +629,31 @@ of the area outside the macros.
 
 The macros are 183.73 um wide together, 53% of the core length. The remaining
 165.76 um make the ten channels of 16.58 um.
+
+The synthesis of the frozen RTL, at 24 slots, replaced the estimate. The
+floorplan reads 8,211.7 um2 of cells and 7,896.3 um2 of macros, 16,108.0 um2
+in all, which at 53% needs a core of 30,392 um2. On the same grid that is
+351.648 um by 86.400 um, 53.0% at an aspect of 4.07, and the ten channels are
+16.792 um wide. This outline was fixed at RTL freeze:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 351.648
+     - 86.400
+     - 30,382.4
+   * - Die (``die_area_um2``)
+     - 355.968
+     - 90.720
+     - 32,293.4
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, and keeps this outline.
 
 Channels
 ~~~~~~~~
@@ -810,6 +837,13 @@ activity on the final netlist, not from a flat toggle rate, and the project's
 power script takes the heavier one. The block is one level, so it keeps the
 whole 3%, counted from its bump pads.
 
+On the final netlist at RTL freeze, with extracted parasitics at TT, the
+all-hit run draws 47.6 mW and BIST 43.6 mW over its March C- window (9.1%
+less), so the all-hit run is the IR workload. BIST is lighter because the
+smaller macros finish their march early: over the window the pending buffer is
+accessed in a quarter of the cycles and the residency ways in half. With every
+macro counted at one access a cycle, all-hit still leads by 5.9%.
+
 A macro draws 3.0 mW for each access in a cycle on a 256x64, 2.0 mW on a
 128x64 and 4.5 mW on the 64x256. An all-hit translation reads all eight 256x64
 ways and both 128x64 ways, 28 mW at one a cycle. BIST accesses all eleven
@@ -897,9 +931,12 @@ with about 5,700 tree and hold buffers still to come, that is about 76,000 and
 ``SLOT_COUNT`` is 24 and the planned size of the block is about 70,000 placed
 cells. The pending buffer, the slot table and the memory port are the units
 furthest over their estimates (*Runs*, "Slot count"). Miss throughput at 24
-slots is about 80% of that at 32 in the bench. The tree and hold buffers are
-measured at the first full pass, where the setting is checked again before the
-RTL is frozen. No logic is added or removed to reach a size.
+slots is about 80% of that at 32 in the bench. The routed layout at RTL
+freeze measured 981 clock buffers and 6,127 hold buffers, more than half of
+them on shift paths into scan inputs, and 70,963 placed cells in all. The
+check before the freeze left ``SLOT_COUNT`` at 24, and the planned size of the
+block is about 71,000 placed cells. No logic is added or removed to reach a
+size.
 
 Departures from the reviewed plan
 ---------------------------------

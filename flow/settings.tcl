@@ -24,11 +24,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7
 
 # Floorplan
 # The core is four times as wide as it is tall and starts at 53% of standard
-# cells and macros. Until RTL freeze it follows the netlist; core_size then
-# holds the outline as {width height} in um.
+# cells and macros. The outline was fixed at RTL freeze from the frozen RTL's
+# netlist (8,211.7 um2 of cells and 7,896.3 um2 of macros as the floorplan
+# reads them). The utilization and aspect stay for the floorplan check.
 set core_utilization 0.53
 set core_aspect 4.0
-set core_size {}
+set core_size {351.648 86.400}
 set core_margin 2.16
 # Row height 0.27 and M4 pitch 0.048 meet at 2.16 um, sites 0.054 and M5 pitch 0.048 at 0.432 um
 set height_step 2.16

@@ -88,6 +88,16 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - 0 router violations; DRC not run
      - not recorded
      - not recorded
+   * - :doc:`third-route`
+     - 543c9ff
+     - GDS, whole sign-off FAIL (pending rows to remove, one port buffer)
+     - +41.9 (sign-off, extracted)
+     - 0
+     - +10.5 at FF (sign-off)
+     - 0
+     - 0 router violations, 0 in judged deck rules
+     - 70,963
+     - 10,261 cells (sign-off)
 
 .. toctree::
    :hidden:
@@ -96,3 +106,4 @@ clock tree is built. Cells are placed cells, fill and taps aside.
    slot-count
    first-route
    second-route
+   third-route

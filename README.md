@@ -66,11 +66,17 @@ Other targets:
 | `make synth` | Synthesis of the RTL |
 | `make place` | Floorplan, power grid, scan, placement, with a database and a picture after each stage, then placed timing in every mode, the SLVT share and the floorplan check |
 | `make ci-flow` | The flow through global placement and scan stitching, with its checks |
-| `make eqcheck` | Equivalence of the last netlist of `ci-flow` with the RTL |
+| `make equivalence` | Equivalence of the last netlist of `ci-flow` with the RTL |
+| `make cts`, `make route`, `make final` | The clock tree, routing, and the final views and merged GDS, each stage from the database of the one before |
+| `make signoff` | From a clean build folder to GDS, then the sign-off command and every project check on the final layout; passes only on SIGNOFF PASS with every check passed (`SIGNOFF_ARGS=--record` writes the run table) |
+| `make clock-report-final` | Skew over every core_clk sink with the macros, and the reg_clk balance, on the extracted final layout |
+| `make floorplan-final`, `make slvt-final` | Starting utilization, outline, chains, lockup latches and the SLVT share on the final layout |
+| `make scan-wire` | Routed wire that serves only the scan chains, against the routed signal wire |
+| `make workload-power` | Power of the all-hit and the BIST workload from the netlist's activity, and which is heavier |
 | `make ir` | Static IR estimate from the placed design |
 | `make model` | The protocol models (outside CI) |
 | `make reset-x`, `make scan-shift`, `make netlist-bist` | The project's own simulation checks on the RTL and netlists |
-| `make check-cases`, `make check-sims-fail` | The project's checks run on inputs that break their rules; each must fail |
+| `make check-cases`, `make check-sims-fail`, `make check-clock-case`, `make check-scan-wire-case`, `make check-scan-wire-fail`, `make check-power-fail` | The project's checks run on inputs that break their rules; each must fail |
 
 Build output goes to `build/`, which may be a link to a larger disk.
 
