@@ -86,7 +86,7 @@
       "+test=reg_reset",
       "+test=tap_reset",
       "+test=bist",
-      "+test=bist_fail +sram_fail=u_trans_cache.u_way2 +sram_fail_bit=5",
+      "+test=bist_fail +sram_fail=u_macro +sram_fail_bit=5",
       "+test=errors",
       "+test=drain"
     ]

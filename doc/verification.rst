@@ -180,6 +180,9 @@ Checks
    * - A BIST drain writes back every dirty pending line, and a drain stopped
        early keeps every line, so a later pend into one of them reads nothing
      - ``its_tb``, in ``tap_reset``
+   * - A BIST run sets the fail bit of every macro that fails a bit, and of
+       no other, before and after the start bit is cleared
+     - ``its_tb``, in ``bist_fail``
 
 Runs
 ----
@@ -286,9 +289,11 @@ unused.
        must walk again.
      - DR-05
    * - ``bist_fail``
-     - BIST with ``+sram_fail=u_trans_cache.u_way2 +sram_fail_bit=5``, and no
-       traffic. Status must read done, not pass, and fail bit 6 alone.
-     - BIST naming a failing macro
+     - BIST with ``+sram_fail=u_macro +sram_fail_bit=5``, so that all eleven
+       macros fail one bit, and no traffic. Status must read done, not pass,
+       and all eleven fail bits. A macro left out of March C- would read as
+       passing, which only a failing bit in that macro shows.
+     - A failing bit found in every macro
    * - ``errors``
      - IDs out of range, an unmapped device, events outside ITTs of size 4 and
        0, an ITT size above 16, the events just inside and just outside ITTs
@@ -363,10 +368,12 @@ the clock gate, and run each test:
 
 A run prints its progress with the cycle count in brackets, every failed check
 as it happens (up to 30), its figures and the verdict last. For ``bist_fail``
-add ``+sram_fail=u_trans_cache.u_way2 +sram_fail_bit=5``. A macro model fails
-when its instance path contains the ``+sram_fail`` name and the bit lies in its
-word, and the bench expects the fail bits by the same rule, so ``u_way1``
-selects way 1 of all three caches and ``u_macro`` all eleven macros. The build
+add ``+sram_fail=u_macro +sram_fail_bit=5``. A macro model fails when its
+instance path contains the ``+sram_fail`` name and the bit lies in its word,
+and the bench expects the fail bits by the same rule, so ``u_way1`` selects
+way 1 of all three caches and ``u_trans_cache.u_way2`` that way alone. The
+netlist BIST check (``make netlist-bist``) runs each macro alone in this way,
+which shows on the netlist that every fail bit names its own macro. The build
 takes about two minutes and all twelve runs together 5 to 6 s.
 
 Results
@@ -461,25 +468,42 @@ bench:
      - 27 of 30 (1 proved equivalent, 1 set aside)
      - 19 of 20
 
+With ``bist_fail`` failing all eleven macros, the same check on the default
+draw catches 29 of 30 over all modules (3 proved equivalent, 1 set aside) and
+19 of 20 in control logic. The ``--seed 2`` draw was not run again.
+
 The survivors of both draws are listed below with the reason each is left. The
 reasons come from reading the RTL against *Fujairah-ITS interface*. No run
-shows them, except for the two BIST survivors.
+shows them, except for the two BIST survivors, which ``bist_fail`` now
+catches.
 
-- ``u_slots.g_slot[5].hold_doorbell`` inverted (default draw). The flag only
-  decides when a held translation wakes. An early wake replays it into the
-  same wait, and a late one delays it by a cycle. Either costs at most a replay
-  bubble on ``msi_ready``, which the interface allows.
+- ``u_slots.g_slot[5].hold_doorbell`` inverted (default draw). The flag is read
+  inverted wherever it is used, so in that slot it alternates every cycle. It
+  only decides when a held translation wakes. A translation held for a
+  doorbell request may replay while ``db_req_ready`` is low and goes back to
+  its slot at S4, and one held for a credit or for the pending buffer may wake
+  a cycle late. The specification says only that such a translation goes to
+  its slot and replays, so the mutant changes when replays and their
+  ``msi_ready`` bubbles come and nothing that the ports or registers define.
+  Applied by hand to a copy of the RTL, it passes all twelve runs, with the
+  traffic shifted by the changed timing.
 - ``u_axi_slave.ports_open`` ignoring the register port reset (default draw).
   The AXI ready outputs are gated by the synchronized reset and stay low
   through it. The only change is that they rise in the first ``reg_clk`` cycle
   after the reset ends instead of the second, and the interface fixes neither.
+  Applied by hand, it passes all twelve runs, and the read that ``reg_reset``
+  offers from each release is taken one ``reg_clk`` cycle earlier.
 - The BIST enable register of ``u_trans_cache.u_way1`` held in reset (default
   draw), and the BIST active register of ``u_dev_cache.u_way2`` never set
-  (``--seed 2``). Both macros then sit out March C- and never fail, which shows
-  only when a failing bit is injected into that macro. ``bist_fail`` injects
-  one into ``u_trans_cache.u_way2`` alone. The bench takes any
-  ``+sram_fail`` name that the macro models match, and with
-  ``+sram_fail=u_macro`` all eleven fail and ``bist_fail`` catches both.
+  (``--seed 2``). The first is reported on ``u_dev_cache.u_way0.rst_n``, the
+  name that the core reset net shared by every wrapper takes, but it changes
+  only the enable register of ``u_trans_cache.u_way1``. Both macros then sit
+  out March C- and never fail, which shows only when a failing bit is injected
+  into that macro. ``bist_fail`` injected one into ``u_trans_cache.u_way2``
+  alone, and now injects one into all eleven. Each of the two was applied by
+  hand to a copy of the RTL, and ``bist_fail`` then fails with fail bits
+  11111011111 and 11111111011 in the simulator, the first also in Verilator.
+  The other eleven runs still pass on both.
 - ``u_mbist.armed`` cleared whenever start is high (``--seed 2``). It loses a
   rise of the start bit only while an aborted run is still ending, which takes
   about 20 ``core_clk`` cycles. At 1.0 GHz and a ``tap_tck`` of at most
