@@ -489,8 +489,9 @@ back. By a rough count, the chains need 15 to 20 mm of wire, at about 1 um
 between neighbouring scan flip-flops and about 5 mm for the runs to and from
 the east edge. The routed signal wire is expected at 350 to 450 mm, which puts
 the scan wire at 4 to 5% of it, at or just above the limit of 4%. On the
-routed layout at RTL freeze, the wire that serves only the chains is 17.2 mm
-of 519.7 mm of signal wire, 3.32% (*Runs*, "Third routed pass"). On a net that
+routed layout at RTL freeze, the wire that serves only the chains is 17.7 mm
+of 519.4 mm of signal wire, 3.40% (*Runs*, "Third routed pass and RTL
+freeze"). On a net that
 a scan input shares with logic, only the branch from the scan input to the
 net's first junction counts.
 
@@ -932,8 +933,8 @@ with about 5,700 tree and hold buffers still to come, that is about 76,000 and
 cells. The pending buffer, the slot table and the memory port are the units
 furthest over their estimates (*Runs*, "Slot count"). Miss throughput at 24
 slots is about 80% of that at 32 in the bench. The routed layout at RTL
-freeze measured 981 clock buffers and 6,127 hold buffers, more than half of
-them on shift paths into scan inputs, and 70,963 placed cells in all. The
+freeze measured 981 clock buffers and 6,125 hold buffers, more than half of
+them on shift paths into scan inputs, and 70,900 placed cells in all. The
 check before the freeze left ``SLOT_COUNT`` at 24, and the planned size of the
 block is about 71,000 placed cells. No logic is added or removed to reach a
 size.

@@ -98,6 +98,16 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - 0 router violations, 0 in judged deck rules
      - 70,963
      - 10,261 cells (sign-off)
+   * - :doc:`third-route`, release run
+     - e017ee1
+     - GDS, whole sign-off PASS, every project check passed
+     - +26.4 (sign-off, extracted)
+     - 0
+     - +12.0 at FF (sign-off)
+     - 0
+     - 0 router violations, 0 in judged deck rules
+     - 70,900
+     - 10,215 cells (sign-off)
 
 .. toctree::
    :hidden:

@@ -19,8 +19,8 @@ The same commit meant to keep the buffer that the tree stage puts on
 tool appends, so the buffer was still taken out as idle. The next commit
 finds the cell on the port's net and keeps it.
 
-Sign-off
---------
+Sign-off of the first layout
+----------------------------
 
 .. code-block:: text
 
@@ -84,8 +84,8 @@ a first row in the run table, which a passing run writes.
 IR drop rose from the first pass because each M5-to-M8 stack now has seven
 rows of cuts where it had up to twenty. It stays well under the 2.4% limit.
 
-Project checks
---------------
+Project checks on the first layout
+----------------------------------
 
 Run on the same final layout:
 
@@ -120,15 +120,90 @@ from the driver to each scan input instead, the share would be 5.01%, and as
 the distance to the nearest other pin of the net, 3.97%. The scan enable
 tree (13.8 mm, 2.65%) is not counted as chain wire.
 
+Release run
+-----------
+
+With the reset port's buffer kept (commit c00b914), the layout was rebuilt and
+then built again from a clean clone of commit e017ee1 by ``make signoff
+SIGNOFF_ARGS=--record``, which gave the same final DEF byte for byte. That
+run passed the whole sign-off in all four modes and wrote the first rows of
+the run table:
+
+.. code-block:: text
+
+   PASS  slack        96 of 96 items passed
+   PASS  clocks       44 of 44 items passed
+   PASS  electrical   25 of 25 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fujairah_its: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check reads as not applicable in a clone outside the project's own
+folder. Every project check of the run passed:
+
+.. code-block:: text
+
+   signoff: clock-report-final passed
+   signoff: floorplan-final passed
+   signoff: slvt-final passed
+   signoff: scan-wire passed
+   signoff: workload-power passed
+   signoff: reset-x passed
+   signoff: scan-shift passed
+   signoff: netlist-bist passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout (543c9ff)
+     - Release run (e017ee1)
+   * - Worst setup slack, any mode, SS to FF
+     - +41.9 ps
+     - +26.4 ps, ``core_rst_n`` to ``mreq_valid`` in capture mode at SS
+   * - Setup at SS into registers and macros, func
+     - +41.9 ps
+     - +55.3 ps
+   * - Hold at FF
+     - +10.5 ps
+     - +12.0 ps, ``axi_wdata[21]`` into the AXI write register
+   * - core_clk skew over all sinks, SS / FF
+     - 49.1 / 36.9 ps
+     - 49.3 / 36.5 ps
+   * - reg_clk against the core_clk mean, SS / FF
+     - -12.0 / -8.3 ps
+     - -10.8 / -7.4 ps
+   * - Static IR, worst rail
+     - 1.65%
+     - 1.65% on VSS
+   * - Placed cells
+     - 70,963
+     - 70,900
+   * - Scan wire
+     - 3.32%
+     - 3.40% (17.7 of 519.4 mm)
+   * - Power at TT, all-hit / BIST (``make workload-power``)
+     - not run
+     - 47.6 / 43.6 mW, all-hit heavier by 9.1%
+
+The workload power of the release run comes from the final netlist with its
+extracted parasitics. BIST is lighter because its window covers the whole
+march, over which the pending buffer is accessed in a quarter of the cycles
+and the residency ways in half. With every macro counted at one access a
+cycle, all-hit still leads by 5.9%, so it stays the IR workload.
+
 Cell count
 ----------
 
-Sign-off counts 70,963 placed cells. The tree and repairs added 6,127 hold
-buffers, 981 clock buffers and 4,457 repair buffers to the netlist, and port
-buffering 976. That is more than the 5,700 tree and hold buffers of the
-estimate (*Runs*, "Slot count"). Of the hold buffers, 3,541 lead to scan
-inputs, on the short shift paths between neighbouring flops, and 77 to the
-macros.
+Sign-off counts 70,900 placed cells in the release run. The tree and repairs
+added 6,125 hold buffers, 981 clock buffers and 4,380 repair buffers to the
+netlist. That is more than the 5,700 tree and hold buffers of the estimate
+(*Runs*, "Slot count"). On the first layout of this pass, 3,541 of the 6,127
+hold buffers led to scan inputs, on the short shift paths between
+neighbouring flops, and 77 to the macros.
 ``SLOT_COUNT`` is already at the bottom of its range, and each slot is about
 530 cells, so the count cannot come near 50,000. ``SLOT_COUNT`` stays 24 and
 the planned size of the block is about 71,000 placed cells.
@@ -140,7 +215,7 @@ No check of this pass calls for an RTL change. Every failure is a layout or
 configuration matter, so the RTL of commit d78c48f is frozen, with the
 outline of *Fujairah-ITS specification*, "Area and outline".
 
-Not run on this layout: the workload power script (run on the placed layout,
-where the all-hit workload is heavier than BIST by 10.0%). The sign-off
-command's mutants check passed with three survivors, which are listed in
-*Fujairah-ITS verification*.
+The sign-off command's mutants check passed in both runs with three
+survivors. A stronger ``bist_fail`` run now catches one of them, and the
+other two are listed with their reasons in *Fujairah-ITS verification*,
+"Mutants". The release run used the bench of e017ee1, before that change.

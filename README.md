@@ -20,36 +20,43 @@ strip.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the protocol models,
-the constraints for all four modes and the flow to GDS are in place. The first
-whole sign-off ran on the routed layout of commit 56ce271 and failed; a second
-layout (commit b15fdee) then cleared its short and its hold miss, and the
-checks rerun on it (structure, crossings, routing, slack and electrical)
-pass except for one reset port without a buffer; the clocks check of that run
-had not finished when this was written. DRC at the power grid's via
-stacks, LVS and the gate-level simulations are still open. Every open item
-stands in `signoff/pending` with its figure. The RTL is not frozen yet.
+The RTL is frozen, with the outline of the table below. The whole flow runs
+from a clean checkout to GDS with `make signoff`, which then runs the sign-off
+command in all four modes (`func`, `shift`, `capture`, `bist`) and every
+project check on the final layout. The design is signed off: a run of
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit e017ee1
+gave SIGNOFF PASS, every project check passed, and the run wrote
+`runs/signoff.csv`. The bench has changed since that run in one test
+(`bist_fail` now fails a bit in every macro), which CI runs.
+
+Changes to the frozen RTL need a reason from a report, a review or a failing
+test. No item is open in `signoff/pending`.
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| All-hit latency, ingress register to forward register | at most 7 cycles | 5 cycles | 56ce271, first full sign-off |
-| All-hit throughput | at least 1000 per 1,000 cycles | 1000 | 56ce271, first full sign-off |
-| Setup at SS, 1.0 GHz, func, capture and bist | slack of at least 0 | +43.1 ps on the first layout; +22.3 ps (flow) and every setup item of sign-off's slack check on the second | 56ce271, first full sign-off; b15fdee, `signoff run --only slack` |
-| Setup at SS, shift at 200 MHz | slack of at least 0 | +808.8 ps | 56ce271, first full sign-off |
-| Hold at SS and FF, every mode | slack of at least 0 | FF +11.1 ps (flow), and every hold item of sign-off's slack check passes | b15fdee, `make final` and `signoff run --only slack` |
-| Clock skew, all sinks with macros | 80 ps | 50.8 ps at SS, 40.7 ps at FF | b15fdee, `make clock-report-final` |
-| reg_clk against the mean core_clk insertion | within 20 ps | -14.7 ps at SS | b15fdee, `make clock-report-final` |
-| Outline | 4:1, 53% starting utilization | 351.648 x 86.400 um core, 4.07:1, 53.0% at the floorplan | d78c48f, `make place` |
-| SLVT share | at most 35% of cells | 0% (0 of 63,907 placed) | d78c48f, `make place` |
-| Static IR at the workload's power | 2.4% per rail (3% at 1.25 times) | 1.38% on the all-hit workload; the BIST workload is not yet compared | 56ce271, first full sign-off |
-| Power, all-hit workload | | 84.0 mW, of which 63.8 mW in macros | 56ce271, first full sign-off |
-| Scan chains | 16, none more than 1% over the average | 16 of 804 to 805 flops (0.09% from the average), 18 lockup latches | d78c48f, `make place` |
-| Scan wire | under 4% of routed signal wire | not measured yet | |
-| Memory BIST on the netlist | passes and names a failing macro | passes, and names each of the 11 macros, on the placed netlist | 4edfcbe, `make netlist-bist` |
-| Placed cells | about 70,000 (corrected from 50,000) | 68,943 routed, with 1,049 clock and 2,622 hold buffers | 56ce271, first full sign-off |
-| Routing | no violation | 0 router violations | b15fdee, `signoff run --only routing` |
-| DRC and LVS | no class of error beyond a stock block's | 503 markers on M6.W.2 and V7.M7.EN.1 at power vias, and one short in LVS, on the first layout; not rerun | 56ce271, first full sign-off |
-| Sign-off, four modes | SIGNOFF PASS | SIGNOFF FAIL on the first layout; not rerun whole on the second | 56ce271, first full sign-off |
+| Frozen outline | 4:1, 53% starting utilization | core 351.648 x 86.400 um, die 355.968 x 90.720 um, `die_area_um2` 32,293.4; 53.0% at the floorplan, aspect 4.07 | e017ee1, `make signoff` (floorplan-final) |
+| All-hit latency, ingress register to forward register | at most 7 cycles | 5 cycles | e017ee1, `make signoff` (sign-off bench) |
+| All-hit throughput | at least 1000 per 1,000 cycles | 1000 | e017ee1, `make signoff` (sign-off bench) |
+| Setup at SS, 1.0 GHz, func, capture and bist | slack of at least 0 | +55.3 ps into registers and macros; +26.4 ps worst of any item, an output path in capture mode | e017ee1, `make signoff` (sign-off slack) |
+| Setup at SS, shift at 200 MHz | slack of at least 0 | +800.9 ps | e017ee1, `make signoff` (sign-off slack) |
+| Hold at SS and FF, every mode | slack of at least 0 | +12.0 ps at FF, +35.4 ps at SS | e017ee1, `make signoff` (sign-off slack) |
+| Clock skew, all sinks with macros | 80 ps | 49.3 ps at SS, 36.5 ps at FF | e017ee1, `make signoff` (clock-report-final) |
+| reg_clk against the mean core_clk insertion | within 20 ps | -10.8 ps at SS, -7.4 ps at FF | e017ee1, `make signoff` (clock-report-final) |
+| SLVT share | at most 35% of cells | 0% (0 of 70,900 cells) | e017ee1, `make signoff` (slvt-final) |
+| Static IR at the heavier workload's power | 2.4% per rail (3% at 1.25 times) | 1.65% on VSS, 1.54% on VDD, on the all-hit workload | e017ee1, `make signoff` (sign-off ir) |
+| Power of the two workloads, at TT | the heavier is the IR workload | all-hit 47.6 mW, BIST 43.6 mW: all-hit heavier by 9.1% | e017ee1, `make signoff` (workload-power) |
+| Scan chains | 16, none more than 1% over the average | 16 of 804 to 805 flops (0.09% from the average), 16 lockup latches | e017ee1, `make signoff` (floorplan-final) |
+| Scan wire | under 4% of routed signal wire | 3.40% (17.7 of 519.4 mm) | e017ee1, `make signoff` (scan-wire) |
+| Scan shift on the final netlist | every chain | every chain shifts, reg_clk 1 ns early and late | e017ee1, `make signoff` (scan-shift) |
+| Memory BIST on the final netlist | passes and names a failing macro | passes, and names each of the 11 macros | e017ee1, `make signoff` (netlist-bist) |
+| Reset from X | no control output unknown | none, on the RTL and the stitched netlist | e017ee1, `make signoff` (reset-x) |
+| Placed cells | about 71,000 (corrected from 50,000) | 70,900, with 981 clock and 6,125 hold buffers; `SLOT_COUNT` 24, the bottom of its range | e017ee1, `make signoff` (sign-off placement) |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches, in CI as well | e017ee1, `make signoff` (sign-off coverage) |
+| Routing, DRC and LVS | no class of error beyond a stock block's | 0 router violations, 0 markers in judged deck rules, LVS with 0 shorts and 0 opens | e017ee1, `make signoff` |
+| Sign-off, four modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | e017ee1, `make signoff` |
+
+The last run record is "Third routed pass and RTL freeze" in
+[runs/](runs/index.rst).
 
 ## Using the repository
 
