@@ -46,11 +46,12 @@ set macro_halo 1.08
 # Pins, by edge and interface. Each group spreads over a share of its edge,
 # from west to east or from south to north, in the order of its patterns and
 # then by name, or by bit to pair scan inputs with their outputs. The memory
-# link starts at the channel west of the residency column.
+# link starts at the channel west of the residency column, and the forward
+# link ends just west of it, beside the S4 decision and the residency ways.
 set pin_groups {
   {north {msi_*} 0.10 0.34 name}
   {north {cmd_*} 0.38 0.70 name}
-  {south {fwd_*} 0.18 0.40 name}
+  {south {fwd_*} 0.705 0.755 name}
   {south {core_clk core_rst_n} 0.495 0.505 name}
   {south {res_*} 0.54 0.70 name}
   {south {mreq_* mrsp_*} memory_link 0.995 name}
