@@ -342,6 +342,10 @@ Figures
    * - ``bist_start_ns``, ``bist_end_ns``
      - ``bist``
      - From the BIST start to the first MSI taken after the run
+   * - ``bist_all_start_ns``, ``bist_all_end_ns``
+     - ``bist``
+     - The 192 cycles of the march in which all eleven macros are accessed
+       in every cycle, for power (`Power and IR drop by mode`_)
    * - ``cycles``
      - every run
      - Length of the run in ``core_clk`` cycles
@@ -520,6 +524,120 @@ catches.
 
 The set-aside mutants are clock gate test enables stuck at 0, which show only
 when ``scan_en`` rises.
+
+Power and IR drop by mode
+-------------------------
+
+Static IR drop is judged at each mode's own power. The power comes from
+zero-delay simulation of the final netlist in that mode, read by the router
+with the extracted parasitics over the mode's window, and the drop is solved
+on the routed grid at TT and 0.7 V with the bump feed points that the power
+grid stage writes. Run it on a final layout with:
+
+.. code-block:: sh
+
+   make ir-modes
+
+It writes ``ir_modes.rpt`` and one ``ir_MODE.rpt`` for each mode into the
+build folder. ``IR_MODES`` picks modes, for example ``IR_MODES=bist``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Mode
+     - Activity
+     - Window
+   * - ``workload``
+     - The bench's ``workload`` run: an MSI every cycle, all hits
+     - ``window_start_ns`` to ``window_end_ns``, 20,000 cycles at 1.0 GHz
+   * - ``bist``
+     - The bench's ``bist`` run: March C- on all eleven macros
+     - The longest run of edges at which every macro is accessed, found in
+       the activity from each macro's ``ce_in``: 192 cycles
+   * - ``shift``
+     - ``tests/cases/scan_power_tb.sv``: every chain loaded with random
+       data, then random data shifted on through all 16 chains with
+       ``scan_mode`` and ``scan_en`` at 1, at 200 MHz
+     - 200 shift cycles after the load, 1,000 ns
+   * - ``capture``
+     - The same bench: chains loaded with random data, ``scan_en`` lowered
+       with the clocks stopped, then a launch and a capture edge of
+       ``core_clk`` 1 ns apart (and one ``reg_clk`` edge with the launch)
+     - The launch and capture cycles, 2 ns
+
+March C- steps one address on every macro at once. The 64-word pending
+buffer and the 128-word residency ways take only the addresses below their
+depth, which each element visits at its start when it ascends and at its end
+when it descends. All eleven macros are therefore accessed together in five
+runs (64, 128, 128, 128 and 192 cycles, 640 of the 2,560), and the buffer does
+not finish early: its last access comes 192 cycles before the end of the
+march. The longest run is where the descending fourth element meets the
+ascending fifth. The bench prints it as ``bist_all_start_ns`` and
+``bist_all_end_ns``, counted back from the edge at which ``msi_ready`` returns,
+and ``make ir-modes`` fails if those figures differ from the run it finds in
+the activity.
+
+The power of a window is that of the cells from ``report_power``, less the
+macros' Liberty power, plus ``[power] macro_mw`` for each macro access, taken
+as that power for one nanosecond. The same sum gives the macros' power to the
+solver. The report also gives an upper bound, which keeps the macros' Liberty
+power and takes every macro as accessed at every clock edge, the basis of the
+sign-off command's IR check. Glitch power is left out, because the simulation
+has no delays.
+
+The all-hit and BIST workloads must each stay at or under 2.4% on both rails,
+and ``make ir-modes`` fails otherwise. The shift and capture figures are held
+against the same number, but no limit of the specification applies to them. A
+figure above it means the tester must slow the shift clock or capture fewer
+flip-flops at once. The run also fails if an activity dump stops before its
+window ends or holds no value change in it, if under 95% of the pins take
+their activity from the dump, or if a report cannot be read.
+``make check-ir-modes-fail`` shows each of these failures, and the limit, on a
+bad input in ``tests/cases/``.
+
+On the final layout of the release run of commit e017ee1 (*Runs*, "Third
+routed pass and RTL freeze"), ``make ir-modes`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Window
+     - Power, TT / SS
+     - Worst drop, VDD
+     - Worst drop, VSS
+   * - ``workload``
+     - 20,000 cycles
+     - 47.6 / 43.8 mW
+     - 0.76% (5.3 mV)
+     - 0.91% (6.3 mV)
+   * - ``bist``
+     - 192 cycles
+     - 49.2 / 45.9 mW
+     - 0.87% (6.1 mV)
+     - 0.89% (6.2 mV)
+   * - ``shift``
+     - 200 cycles at 200 MHz
+     - 13.2 / 11.1 mW
+     - 0.28% (2.0 mV)
+     - 0.30% (2.1 mV)
+   * - ``capture``
+     - 2 cycles
+     - 44.6 / 39.2 mW
+     - 0.81% (5.7 mV)
+     - 0.95% (6.7 mV)
+
+Concurrent BIST draws 1.6 mW (3.3%) more than the all-hit run at TT, so it is
+the IR workload, although the all-hit run has the larger drop on VSS. The other
+four runs of concurrent access draw 49.22 to 49.24 mW with the same drops. Over
+the whole march, as ``make workload-power`` counts it, BIST draws 43.6 mW.
+
+The same run's upper bound for the all-hit workload is 1.48% on VDD and 2.03%
+on VSS at 83.4 mW. The sign-off command read 1.54% and 1.65% at 83.9 mW on the
+same layout, so the two agree on VDD and this script reads 0.38 points more on
+VSS. The two feed the rails and take the upper metal's resistance in their own
+ways, and the cause of the difference was not looked into.
 
 Limits
 ------

@@ -47,13 +47,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan and stitched after global placement"
 
-# Power for the static IR check: the testbench's sustained workload in its
-# measured window, each macro at one access a cycle, fed at the bump points.
-# The sources are those that flow/pdn.tcl writes to ir_sources.toml.
+# Power for the static IR check: memory BIST over the longest run of its march
+# in which all eleven macros are accessed in every cycle, the heavier of the two
+# workloads, each macro at one access a cycle, fed at the bump points. The
+# sources are those that flow/pdn.tcl writes to ir_sources.toml.
 [power]
-workload = "test=workload"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
+workload = "test=bist"
+from_ns = "bist_all_start_ns"
+to_ns = "bist_all_end_ns"
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_128x64 = 2.0
 macro_mw.fakeram7_64x256 = 4.5

@@ -30,8 +30,8 @@ HEADLINE = "tt"
 WORKLOADS = {
     "workload": {"plusargs": ["+test=workload"], "window": ("window_start_ns", "window_end_ns"),
                  "what": "sustained all-hit traffic over the bench's measured window"},
-    "bist": {"plusargs": ["+test=bist"], "window": ("bist_march_start_ns", "bist_march_end_ns"),
-             "what": "March C- on all eleven macros, from u_mbist.active rising (the march starts) to u_mbist.done"},
+    "bist": {"plusargs": ["+test=bist"], "window": ("bist_all_start_ns", "bist_all_end_ns"),
+             "what": "March C- with all eleven macros accessed in every cycle, the longest such run of the march"},
 }
 
 parser = argparse.ArgumentParser()
@@ -631,6 +631,15 @@ def body():
         share = 100.0 * difference / second["corners"][HEADLINE]["total_mw"]
         verdict = f"{CHECK}: heavier is {first['name']} by {difference:.3f} mW ({share:.1f} %)"
         text.append(verdict)
+
+        # the sign-off IR check must judge the heavier workload
+        configured = tomllib.loads(SIGNOFF_CONFIG.read_text()).get("power", {}).get("workload", "")
+        expected = " ".join(WORKLOADS[first["name"]]["plusargs"]).lstrip("+")
+        if configured != expected:
+            simulation.failure_lines.append(f"[power] workload of {SIGNOFF_CONFIG.name} is '{configured}', "
+                                            f"but the heavier workload is {first['name']} ({expected})")
+            say(CHECK, f"FAIL {simulation.failure_lines[-1]}")
+            passed = False
     text += [f"{CHECK}: FAIL {line}" for line in simulation.failure_lines]
     report.write_text("\n".join(text) + "\n")
     (work / "workload_power.json").write_text(json.dumps(

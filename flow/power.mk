@@ -1,0 +1,27 @@
+# Power and static IR drop of every mode
+
+# Each mode's activity on the final netlist, its power and its drop on the final
+# layout with extracted parasitics; the reports go to the build folder
+IR_MODES ?= workload bist shift capture
+IR_WORK ?= $(SIM_WORK)/ir_modes
+IR_INPUTS = --simulator '$(SIMULATOR)' --layout '$(call layout,$(THREADS),{script})' \
+  --netlist $(RESULTS)/final.v --db $(RESULTS)/final.odb --spef $(RESULTS)/final.spef
+
+.PHONY: ir-modes check-ir-modes-fail
+
+ir-modes:
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --modes '$(IR_MODES)' --work $(IR_WORK) --reports $(RESULTS)
+
+# The check on each bad input, where it must fail with the failure named
+check-ir-modes-fail:
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --modes bist --work $(IR_WORK)_truncated \
+	  --sim-source tests/cases/workload_power_truncated.sv --must-fail 'activity of bist ends at .* before the window'
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --modes bist --work $(IR_WORK)_dump_off \
+	  --sim-source tests/cases/ir_modes_dump_off.sv --must-fail '^bist: no activity in the window'
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --modes capture --work $(IR_WORK)_renamed \
+	  --layout-edit tests/cases/ir_modes_renamed_nets.tcl --must-fail 'pins annotated from the activity .* under 95 %'
+	$(PYTHON) tests/ir_modes.py --work $(IR_WORK)_unparsed --parse-report tests/cases/ir_report_unparsed.rpt \
+	  --must-fail 'the IR report has no Worstcase IR drop'
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --modes bist --work $(IR_WORK)_weak_grid \
+	  --layout-edit tests/cases/ir_modes_weak_grid.tcl --must-fail '^bist: drop above'
+	@echo "check-ir-modes-fail: every check failed on its bad input"
