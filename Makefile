@@ -61,7 +61,7 @@ $(RESULTS)/4_scan_swap.inputs: $(RESULTS)/3_pdn.odb flow/scan_swap.tcl
 $(RESULTS)/5_place_global.inputs: $(RESULTS)/4_scan_swap.odb flow/place_global.tcl
 $(RESULTS)/6_scan_stitch.inputs: $(RESULTS)/5_place_global.odb flow/scan_stitch.tcl
 $(RESULTS)/7_place_detail.inputs: $(RESULTS)/6_scan_stitch.odb flow/place_detail.tcl
-$(RESULTS)/8_cts.inputs: $(RESULTS)/7_place_detail.odb flow/cts.tcl
+$(RESULTS)/8_cts.inputs: $(RESULTS)/7_place_detail.odb flow/cts.tcl flow/scan_restitch.tcl
 $(RESULTS)/9_route_global.inputs: $(RESULTS)/8_cts.odb flow/route_global.tcl
 $(RESULTS)/10_route_detail.inputs: $(RESULTS)/9_route_global.odb flow/route_detail.tcl
 
@@ -72,8 +72,21 @@ $(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(RESULTS)
 	@echo "layout: $*"
 	RESULTS=$(RESULTS) NETLIST=$(RESULTS)/1_synth.v $(call layout,$(call stage_threads,$*),$(call stage_script,$*)) \
 	  > $(RESULTS)/$*.log 2>&1 || (tail -20 $(RESULTS)/$*.log; exit 1)
-	@grep -E '^(floorplan|pdn|scan_swap|scan_stitch|cts|route_global|route_detail):|^worst slack|^tns|^Design area' $(RESULTS)/$*.log || true
+	@grep -E '^(floorplan|pdn|scan_swap|scan_stitch|scan_restitch|cts|route_global|route_detail|hold_eco):|^worst slack|^tns|^Design area' $(RESULTS)/$*.log || true
 	$(call picture,$*)
+
+# Hold repair on the routed layout, from its wires extracted in a session before
+$(RESULTS)/11_hold_eco.inputs: $(RESULTS)/10_route_detail.odb flow/extract.tcl flow/hold_eco.tcl flow/settings.tcl \
+  $(SDC_FILES) FORCE
+	$(inputs)
+$(RESULTS)/11_hold_eco.odb: $(RESULTS)/11_hold_eco.inputs
+	@echo "layout: 11_hold_eco"
+	RESULTS=$(RESULTS) STAGE=10_route_detail $(call layout,$(THREADS),flow/extract.tcl) > $(RESULTS)/10_extract.log 2>&1 \
+	  || (tail -20 $(RESULTS)/10_extract.log; exit 1)
+	RESULTS=$(RESULTS) $(call layout,$(PLACE_THREADS),flow/hold_eco.tcl) > $(RESULTS)/11_hold_eco.log 2>&1 \
+	  || (tail -20 $(RESULTS)/11_hold_eco.log; exit 1)
+	@grep -E '^hold_eco:|^Design area' $(RESULTS)/11_hold_eco.log || true
+	$(call picture,11_hold_eco)
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -81,19 +94,19 @@ pdn: $(RESULTS)/3_pdn.odb
 place_global: $(RESULTS)/6_scan_stitch.odb
 place: $(RESULTS)/7_place_detail.odb timing slvt check-floorplan
 cts: $(RESULTS)/8_cts.odb clock-report
-route: $(RESULTS)/10_route_detail.odb
+route: $(RESULTS)/11_hold_eco.odb
 final: $(RESULTS)/final.gds
 
 # Final views, extracted timing and the GDS, merged with the cells' layout
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-$(RESULTS)/11_final.inputs: $(RESULTS)/10_route_detail.odb flow/final.tcl flow/gds_merge.py flow/settings.tcl \
+$(RESULTS)/12_final.inputs: $(RESULTS)/11_hold_eco.odb flow/final.tcl flow/gds_merge.py flow/settings.tcl \
   $(SDC_FILES) FORCE
 	$(inputs)
-$(RESULTS)/final.gds: $(RESULTS)/11_final.inputs
-	@echo "layout: 11_final"
-	RESULTS=$(RESULTS) $(call layout,$(PLACE_THREADS),flow/final.tcl) > $(RESULTS)/11_final.log 2>&1 \
-	  || (tail -20 $(RESULTS)/11_final.log; exit 1)
-	@grep -E '^final:' $(RESULTS)/11_final.log || true
+$(RESULTS)/final.gds: $(RESULTS)/12_final.inputs
+	@echo "layout: 12_final"
+	RESULTS=$(RESULTS) $(call layout,$(PLACE_THREADS),flow/final.tcl) > $(RESULTS)/12_final.log 2>&1 \
+	  || (tail -20 $(RESULTS)/12_final.log; exit 1)
+	@grep -E '^final:' $(RESULTS)/12_final.log || true
 	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(RESULTS)/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
 	  $(foreach lef,$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(PLATFORM)/lef/$(macro).lef),--lef $(lef)) \
@@ -153,7 +166,8 @@ check-clock-case: $(RESULTS)/8_cts.odb
 SIGNOFF_OUT ?= build/signoff-full
 # --record writes the run's figures to runs/signoff.csv, for a release run
 SIGNOFF_ARGS ?=
-PROJECT_CHECKS := clock-report-final floorplan-final slvt-final scan-wire workload-power reset-x scan-shift netlist-bist
+PROJECT_CHECKS := clock-report-final clock-structure floorplan-final slvt-final scan-wire workload-power ir-modes reset-x \
+  scan-shift netlist-bist timing-summary
 signoff:
 	rm -rf $(RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
 	$(MAKE) final
@@ -291,3 +305,6 @@ picture:
 	  openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/readme_picture.log 2>&1
 	convert $(RESULTS)/readme_picture.png -resize 900x doc/layout.png
 	@echo "picture: doc/layout.png from $(LAST_DEF)"
+
+# Clock structure, timing summary, and power and IR drop of every mode
+include flow/clock.mk flow/power.mk

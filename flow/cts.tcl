@@ -190,6 +190,10 @@ foreach mode $cts_modes {
 detailed_placement
 estimate_parasitics -placement
 
+# Restitch the scan chains by leaf buffer
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Report the tree
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

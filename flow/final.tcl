@@ -11,7 +11,7 @@ foreach lib $fast_liberty_files {
     read_liberty $lib
   }
 }
-read_db $results/10_route_detail.odb
+read_db $results/11_hold_eco.odb
 source $platform/setRC.tcl
 # The platform gives M8 and M9 no resistance; take the extraction rules' values
 set_layer_rc -layer M8 -resistance $m8_resistance

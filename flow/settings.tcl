@@ -134,9 +134,15 @@ set reg_clk_delay_buffer BUFx4_ASAP7_75t_L
 set reg_clk_balance 10
 set clock_skew_limit 80
 set clock_balance_limit 20
-# Hold margin over both corners. Extraction took about 10 ps of hold from the
-# estimates of global routing, and 10 ps left a miss of 0.6 ps at sign-off.
-set hold_margin 20
+# Restitch the chains on the tree: a change of leaf buffer costs as much as
+# 4 um of wire, and each ps by which the next leaf is clocked later 0.3 um more
+set scan_restitch_leaf_um 4.0
+set scan_restitch_late_um 0.3
+# Hold margin of the tree and global routing over both corners. It covers the
+# 10 ps or so by which the estimates miss extracted hold. The routed layout's
+# own hold repair, on extracted wires, needs only a little.
+set hold_margin 10
+set eco_hold_margin 3
 
 # Routing
 set route_threads 8
