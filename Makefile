@@ -167,7 +167,7 @@ SIGNOFF_OUT ?= build/signoff-full
 # --record writes the run's figures to runs/signoff.csv, for a release run
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS := clock-report-final clock-structure floorplan-final slvt-final scan-wire workload-power ir-modes reset-x \
-  scan-shift netlist-bist timing-summary
+  scan-shift netlist-bist handoff timing-summary
 signoff:
 	rm -rf $(RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
 	$(MAKE) final
@@ -306,5 +306,5 @@ picture:
 	convert $(RESULTS)/readme_picture.png -resize 900x doc/layout.png
 	@echo "picture: doc/layout.png from $(LAST_DEF)"
 
-# Clock structure, timing summary, and power and IR drop of every mode
-include flow/clock.mk flow/power.mk
+# Clock structure, timing summary, power and IR drop of every mode, and the hand-off views
+include flow/clock.mk flow/power.mk flow/handoff.mk

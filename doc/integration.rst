@@ -252,27 +252,312 @@ Test
 
 The 16 scan chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``. Shift at
 up to 200 MHz with ``scan_mode`` and ``scan_en`` at 1, and capture at 1.0 GHz
-with ``scan_en`` at 0. The scan description lists each chain with its length
-and order.
+with ``scan_mode`` at 1 and ``scan_en`` at 0. Both ``core_clk`` and
+``reg_clk`` clock the chains, and a ``DLLx1`` lockup latch, open while its
+clock is low, sits wherever a chain passes from one clock to the other. The
+scan description (`Hand-off views`_) lists each chain's cells in shift order
+with its lockup latches and its inversion.
 
-The TAP is a standalone IEEE 1149.1 TAP with a 4-bit instruction register. The
-chip's test controller decides how it reaches the four copies. A BIST run is
-started through ``BIST_CTRL`` and read through ``BIST_STATUS``. It takes the
-drain and then about 2,560 cycles of ``core_clk`` at 1.0 GHz, which must run
-throughout.
+The ``SDFH`` scan cells have only a ``QN`` output, so the data inverts from
+each cell to the next. No chain has an odd number of inverters on its scan
+path, so ``scan_out`` returns ``scan_in`` inverted on a chain of odd length and
+as shifted in on a chain of even length.
+
+.. list-table:: Scan chains (``make handoff`` on the first layout of the third routed pass)
+   :header-rows: 1
+
+   * - Chains
+     - Cells
+     - ``scan_out`` against ``scan_in``
+     - Lockup latches
+   * - 0 to 4
+     - 805
+     - inverted
+     - 2 each on chains 2, 3 and 4
+   * - 5 to 15
+     - 804
+     - as shifted in
+     - 2 each on chains 5, 6, 10, 11 and 12
+
+The TAP is a standalone IEEE 1149.1 TAP. The chip's test controller decides
+how it reaches the four copies. Registers shift least significant bit first,
+``tap_tdi`` is sampled on the rising edge of ``tap_tck`` and ``tap_tdo``
+changes on the falling edge. The instruction register is 4 bits long and
+captures ``0001``.
+
+.. list-table:: TAP instructions
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+     - Captures
+   * - 0001
+     - ``IDCODE``
+     - 32 bits
+     - 0x00000001
+   * - 1000
+     - ``BIST_CTRL``
+     - 1 bit, the start bit
+     - the start bit
+   * - 1001
+     - ``BIST_STATUS``
+     - 15 bits
+     - the status, each bit through its own synchronizer into ``tap_tck``
+   * - 1111, and every code not listed
+     - ``BYPASS``
+     - 1 bit
+     - 0
+
+.. list-table:: ``BIST_STATUS`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - draining
+     - the slice drains before the march
+   * - 1
+     - running
+     - March C- runs and the macros are on the BIST bus
+   * - 2
+     - done
+     - the last run completed
+   * - 3
+     - pass
+     - the last completed run found no fault
+   * - 14:4
+     - fail
+     - one sticky bit for each macro, in the order of *Fujairah-ITS
+       interface*, "Test access port and memory BIST"
+
+``tap_trst_n`` resets the TAP asynchronously. It puts the controller in
+Test-Logic-Reset, selects ``IDCODE``, clears the start bit and holds
+``tap_tdo`` low. Test-Logic-Reset reached through ``tap_tms`` does the same.
+The sequencer and its status are reset by ``core_rst_n``.
+
+A BIST run starts when you set the start bit through ``BIST_CTRL``. Poll
+``BIST_STATUS`` until done is set, read pass and the fail bits, and clear the
+start bit before the next run. Clearing the start bit earlier stops the run.
+``core_clk`` must run at 1.0 GHz throughout. The run takes these cycles of
+``core_clk``:
+
+.. list-table:: BIST sequence
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Start bit through the synchronizer
+     - 2
+   * - Drain of the slice
+     - at least 16, until the slice is drained
+   * - March C-, ascending (w0)
+     - 256
+   * - Ascending (r0, w1)
+     - 512
+   * - Ascending (r1, w0)
+     - 512
+   * - Descending (r0, w1)
+     - 512
+   * - Descending (r1, w0)
+     - 512
+   * - Ascending (r0)
+     - 256
+   * - Flush of the last reads and compares
+     - 16
+   * - Clear of every cache entry and pending line, then done
+     - 2
+
+The march takes 2,560 cycles. The 128-word residency ways and the 64-word
+pending buffer are accessed only at the addresses they hold, so they idle in
+part of the march. The flow writes these tables as ``fujairah_its_tap.json``
+from the RTL (`Hand-off views`_).
 
 Hand-off views
 --------------
 
-The Makefile builds the views that chip integration takes:
+``make handoff`` builds every view from the final layout into
+``build/fujairah_its/handoff/`` and reads each one back with the tool that
+consumes it. The target fails, with the reason printed, if a view cannot be
+built or a read-back fails. Each read-back prints a line with ``PASS`` or
+``FAIL``, and ``make check-handoff-fail`` runs each of them on a bad input,
+where it must fail.
 
-- GDS and LEF of the block
-- Liberty timing models of the block at the slow and fast corners
-- the final netlist, with its scan description and TAP description
-- SPEF of the final layout
-- SDC for each mode (``func``, ``shift``, ``capture``, ``bist``)
-- the timing and IR drop reports for every mode
-- the pin order for the root complex and for the mesh stop
+.. list-table::
+   :header-rows: 1
 
-The README's table of targets and results says whether these views come from
-a signed-off run.
+   * - View
+     - File in ``handoff/``
+     - Read back by
+   * - Merged GDS
+     - ``fujairah_its.gds``
+     - KLayout: the top cell, its outline against the die and a layout for
+       every placed cell but the macros
+   * - Abstract
+     - ``fujairah_its.lef``
+     - the timer, as the cell of a top that instantiates the block
+   * - Timing models at SS and FF
+     - ``lib/fujairah_its_MODE_CORNER.lib`` for ``func``, ``capture`` and
+       ``shift``
+     - the timer, which reads each one, and times the ``func`` model at SS
+       in the same top against flat timing of the block
+   * - Netlist, scan-stitched, macros as cells
+     - ``fujairah_its.v``
+     - the timer, linked with the cell and macro libraries
+   * - Parasitics
+     - ``fujairah_its.spef``
+     - the timer: every net with a driver and a load annotated
+   * - Constraints for each mode at each corner
+     - ``sdc/fujairah_its_MODE_CORNER.sdc``
+     - the timer, on the netlist, with no name that matches nothing
+   * - Scan description (STIL)
+     - ``fujairah_its.stil``
+     - the simulator, which shifts the netlist through the described chains
+   * - TAP and BIST description
+     - ``fujairah_its_tap.json``
+     - the simulator, which runs BIST on the netlist through the described TAP
+   * - Pin order of the north and south edges
+     - ``pins_root_complex.csv``, ``pins_mesh_stop.csv``
+     - the abstract's pins
+
+The figures below come from ``make handoff`` on the first layout of the third
+routed pass (*Runs*, "Third routed pass and RTL freeze"). The release layout
+differs from it in the buffer on ``core_rst_n``, so run ``make handoff`` again
+on the layout that you take.
+
+Abstract
+~~~~~~~~
+
+The abstract has the signal pins on their layers as placed, and ``VDD`` and
+``VSS`` as pins on the M9 straps where the bumps land. Its obstructions are the
+block's own metal on M1 to M9: wires, vias, the cells' and macros' shapes and
+the power grid, taken from the final DEF with the cells' and macros' LEF. Two
+shapes of a layer are merged where the gap between them is narrower than a
+wire of the layer's minimum width with its minimum spacing on both sides (54 nm
+on M1 to M3, 72 nm on M4 and M5, 96 nm on M6 and M7, 120 nm on M8 and M9), so
+every track that the layout leaves free stays free. Each signal pin is cleared
+by the layer's minimum spacing. M9 carries nothing but the supply pins, so it
+has no obstruction.
+
+.. list-table:: Obstructions
+   :header-rows: 1
+
+   * - Layer
+     - Share of the die
+   * - M1
+     - 49.1%
+   * - M2
+     - 43.2%
+   * - M3
+     - 33.6%
+   * - M4
+     - 39.5%
+   * - M5
+     - 10.2%
+   * - M6
+     - 13.2%
+   * - M7
+     - 1.9%
+   * - M8
+     - 56.4%
+
+The chip must still route nothing across the block below the pad layer (see
+`Power`_). The free tracks serve the router's pin access, and a change of that
+rule.
+
+Constraints
+~~~~~~~~~~~
+
+The block's own constraints count the port budgets from a register clocked at
+the mean clock arrival, which the sign-off helper finds on the clock tree. The
+final stage writes each mode's constraints as ``final_MODE.sdc``. These need
+no other file, but they still name that register as a ``-reference_pin``, so
+their numbers exist only with this netlist's clock tree and parasitics.
+
+Each hand-off file stands alone on the netlist instead. The reference is
+replaced by the register's clock arrival at the file's corner. The late
+arrival is added to a ``-max`` input delay and the early one to a ``-min``
+input delay, and an output delay loses the early arrival for ``-max`` and the
+late one for ``-min``. Use the SS file for setup and each corner's file for
+hold. The driving cell is the ``BUFx4`` of the corner's own library.
+
+.. list-table:: Reference arrivals, early and late, in ps
+   :header-rows: 1
+
+   * - Clock
+     - Reference register
+     - SS
+     - FF
+   * - ``core_clk``
+     - ``u_lookup.s3[162]``
+     - 217.4, 252.8
+     - 128.2, 147.8
+   * - ``reg_clk``
+     - ``u_axi_slave.w_data[9]``
+     - 209.4, 238.9
+     - 122.1, 138.8
+   * - ``tap_tck``
+     - ``u_tap.dr_shift[5]``
+     - 114.2, 132.6
+     - 70.9, 81.7
+
+On the extracted layout the numbers time every input exactly as the
+references did. An output loses the clock reconvergence credit that its
+register shared with the reference register, at most 23.6 ps at SS and
+13.5 ps at FF. In ``capture`` and ``shift`` the resets reach the logic and
+some outputs straight from their pins, under a ``set_max_delay
+-ignore_clock_latency``. There the reference form drops the arrival on the
+capture side only and the numbers count it on both sides, so 12 ports time
+differently, by up to 217.4 ps at SS and 128.2 ps at FF. Every slack stays
+positive: the worst in ``func`` is +44.8 ps of setup and +32.7 ps of hold at
+SS, and +12.2 ps of hold at FF.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are extracted from the routed layout with its parasitics, one
+session for each corner and mode, so that the FF model gets the fast clock to
+output. They are written from the hand-off constraints without their driving
+cells, since a driving cell on the clock port would be counted into every arc.
+
+Each of the four modes has a model of its own, since their port timing
+differs. ``func`` and ``bist`` differ little (at ``cmd_valid`` on the closing
+layout), while ``capture`` and ``shift`` differ from ``func`` at the resets
+and the outputs that they reach in scan mode, and ``shift`` has setup and hold
+arcs on ``scan_en``, which ``capture`` holds at 0. ``make handoff`` compares
+the models of every pair of modes and writes the differences to
+``handoff/work/modes_ss.rpt`` and ``modes_ff.rpt``.
+
+Time a model as a cell of its own under the derates of the block's
+constraints, 5% late and early on cell and net delays. The model's delay arcs
+carry no derate and take yours. Its setup and hold arcs carry the block's
+derates inside. Give the ports no driving cell other than your own logic, and
+use the clocks' real transitions.
+
+At SS in ``func``, under the same constraints, the model's setup and clock to
+output times agree with flat timing of the block within 1.0 ps. The
+differences have these sources:
+
+- Clock latency is inside every arc, looked up at the clock's transition,
+  which is zero on both sides, a point of the model's tables.
+- Neither side has a driving cell, and the input transitions are zero, again
+  a point of the tables.
+- Both sides take the same derates, the model on its delay arcs alone.
+- The table values are rounded to 0.01 ps.
+- The model reads its delays linearly between load points, and the 5 fF load
+  on each output lies between two of them. This is the only term of size.
+
+The setup times agree within 0.08 ps, and the clock to output times within
+0.66 ps, at ``cmd_ready``. The tables alone cannot bound the linear reading,
+since the curve between two load points is not in the model, so the tolerance
+is set at 1.0 ps, the measured 0.66 ps with a third to spare. ``core_rst_n``
+and ``reg_rst_n`` are left out, since their constraint is a ``set_max_delay``
+from the port, which a model cannot carry.
+
+Pin order
+~~~~~~~~~
+
+Each pin order file lists the edge's pins from west to east, with direction,
+layer and the offset of the pin's centre from the die's west edge in um. The
+north edge has 206 pins and the south edge 749.
