@@ -9,7 +9,8 @@ taken at the forward register, no skid buffer, the memory ordering rule, the
 command unit's order, the table-awaited state, per-slice tables, parked-slot
 release, the BIST drain, synchronized resets and the fill race) were reviewed
 again from the requirements and the change list alone, which found C-1 to
-C-15. A high severity means a lost or wrong interrupt, a hang, or a port
+C-15. A review of the routed layout, its constraints and its records at RTL
+freeze found L-1 to L-5. A high severity means a lost or wrong interrupt, a hang, or a port
 that misbehaves, and a medium one a missed latency, throughput, size or
 layout target.
 
@@ -283,3 +284,44 @@ layout target.
      - medium
      - The fill-race rule applies at the retire stage after S4, which covers the residency cache too.
      - Slot and lookup RTL, pipeline model
+   * - L-1
+     - The forward-link pins sit at 64 to 142 um on the south edge, while the
+       specification puts them just west of the memory link beside the
+       residency column, where S4 decides to forward or pend.
+     - medium
+     - The pins move to 251 to 269 um. At placement every forward path gains
+       slack (register to pins +106 ps) and the wire at the forward unit
+       halves, with no more crowding beside the memory link.
+     - *Runs*, "Closing pass and release 1.0"
+   * - L-2
+     - 6,125 hold buffers, 8.6% of the placed cells, more than half on scan
+       hops between leaves of the clock tree, repaired at a 20 ps margin on
+       wire estimates.
+     - medium
+     - The chains are restitched on the tree by leaf buffer, the tree and
+       global routing repair hold to 10 ps, and a scripted ECO stage repairs
+       the rest on the extracted routed layout to 3 ps.
+     - *Runs*, "Closing pass and release 1.0"
+   * - L-3
+     - The IR workload was chosen with BIST averaged over its whole march,
+       which includes cycles in which the smaller macros are idle.
+     - medium
+     - BIST is measured over the longest run in which all eleven macros are
+       accessed every cycle. It is the heavier workload, and sign-off judges
+       IR on it.
+     - ``make workload-power``, ``make ir-modes``; *Runs*, "Closing pass and
+       release 1.0"
+   * - L-4
+     - The clocking section gives no measured tree: levels, buffers, trunk,
+       insertion at both corners or skew over all sinks.
+     - low
+     - The specification gives them from ``make clock-structure``, with a
+       picture of the ``core_clk`` tree.
+     - *Fujairah-ITS specification*, "Clock trees"
+   * - L-5
+     - The sign-off lock read as not applicable in a clone outside the
+       project's folder, and the outline had not joined the locked limits.
+     - low
+     - The locked limits carry ``die_area_um2``, and the closing run is made
+       from a clone beside the lock.
+     - *Runs*, "Closing pass and release 1.0"

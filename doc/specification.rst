@@ -409,6 +409,100 @@ it.
 Clock gates are ``ICGx`` cells behind ``its_clock_gate``, with their test
 enable on ``scan_en``.
 
+Clock trees
+~~~~~~~~~~~
+
+The ``core_clk`` tree is the tree builder's own, built of LVT buffers without
+inverters. The macros are taken off the clock while the tree is built, and each
+is then hung on a ``BUFx4`` of its own beside the nearest leaf buffer of the
+registers. ``reg_clk`` passes ``BUFx4`` delay buffers at its port until its
+registers sit within 10 ps of the mean ``core_clk`` register. The figures below
+come from ``make clock-structure`` on the layout of the release run (*Runs*,
+"Closing pass and release 1.0"), with the functional constraints on the
+extracted wires and each corner timed in a session of its own. Insertion delay is the latency of the active edge at a
+sink, and skew is taken over every sink of the clock.
+
+.. list-table:: Clock trees as built
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Stages
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+     - Skew at SS / FF (ps)
+   * - ``core_clk``
+     - 12,763 flip-flops, 8 lockup latches, 11 macro clock pins
+     - 973 tree buffers, 72 clock gates, 11 macro buffers, in six levels
+     - 207.8 to 260.9, mean 232.4
+     - 118.5 to 150.6, mean 134.4
+     - 53.1 / 32.1 (44.1 / 32.1 without the latches)
+   * - ``reg_clk``
+     - 112 flip-flops, 8 lockup latches
+     - 5 delay buffers, a root and 12 leaf buffers
+     - 221.9 to 226.8, mean 225.0
+     - 128.8 to 135.0, mean 131.5
+     - 4.9 / 6.2
+   * - ``tap_tck``
+     - 76 flip-flops
+     - 11 buffers and an inverter, in five levels
+     - 123.6 to 129.5, mean 124.4
+     - 74.3 to 77.4, mean 76.7
+     - 5.9 / 3.0
+
+.. list-table:: Levels of the ``core_clk`` tree
+   :header-rows: 1
+
+   * - Level
+     - Stages
+     - Cells
+     - Output latency at SS (ps)
+   * - 1
+     - 1
+     - ``BUFx16f`` root
+     - 43.7
+   * - 2
+     - 5
+     - 3 ``BUFx12``, 2 ``BUFx4``
+     - 80.7 to 98.7
+   * - 3
+     - 42
+     - 24 clock gates, 10 ``BUFx8``, 8 ``BUFx12``
+     - 111.1 to 148.0
+   * - 4
+     - 110
+     - 48 clock gates, 27 ``BUFx8``, 18 ``BUFx12``, 17 ``BUFx16f``
+     - 142.8 to 187.4
+   * - 5
+     - 661
+     - 573 ``BUFx4``, 40 ``BUFx16f``, 25 ``BUFx8``, 12 ``BUFx12``, the
+       11 macro buffers
+     - 194.3 to 256.7
+   * - 6
+     - 237
+     - 226 ``BUFx4``, 11 ``BUFx8``
+     - 232.9 to 252.2
+
+``core_clk`` enters at 177.1 um on the south edge and runs 31 um, mostly on
+M7, to the root buffer at (175.8, 29.0) um. The root drives five buffers on a
+net of 132 um, mostly M6 along the middle of the core, and the branches below
+reach both ends of the strip on M6 and M7. The registers hang five or six
+stages below the port. The 72 clock gates are three in each of the 24 slots,
+at levels 3 and 4, and their 2,952 sinks are balanced with the rest of the
+tree. The macros are clocked last at both corners (the pending buffer at
+150.6 ps at FF), and the lockup latches first at SS. The ``reg_clk`` root sits
+at (47.0, 28.0) um, after the five delay buffers, and its registers' mean lies
+7.2 ps before the mean ``core_clk`` register at SS and 2.8 ps before it at FF
+(``make clock-report-final``). ``tap_tck`` enters on the east edge
+and passes two ``BUFx16f`` before its leaves; the falling-edge ``tap_tdo``
+register takes it through an inverter.
+
+.. figure:: clock_tree.png
+
+   The ``core_clk`` tree on the floorplan, by level, from ``make
+   clock-structure`` on the layout of the release run (*Runs*, "Closing pass
+   and release 1.0").
+
 Resets
 ------
 
@@ -476,6 +570,18 @@ scan flip-flops, and the chains are stitched by location after the first global
 placement. The 16 chains run between ``scan_in[15:0]`` and ``scan_out[15:0]``.
 With about 13,000 scan flip-flops, a chain holds about 810, and every chain is
 within 1% (8 flip-flops) of the average. A load at 200 MHz takes about 4 us.
+
+Once the clock tree is built, each chain keeps its flip-flops, lockup latches
+and ends, and the flip-flops between the latches are put in a new order. A hop
+between two flip-flops on the same leaf buffer meets hold at FF by about 20 ps,
+because the clock-to-QN delay of ``SDFHx1`` (about 40 ps) exceeds the SI hold
+time (7 to 11 ps for a falling input at the usual slews) and the 8 ps of
+uncertainty. A hop into a leaf that is clocked later loses the difference and
+the derated part of the clock paths that the two leaves do not share, and
+needs hold buffers once that passes about 20 ps. The new order therefore keeps
+neighbours on one leaf where the wire allows, and where it doesn't, runs from
+the later leaf to the earlier. A change of leaf costs as much as 4 um of wire,
+and each picosecond by which the next leaf is clocked later another 0.3 um.
 
 The ``reg_clk`` flip-flops (those of ``its_axi_slave``) sit at the west end.
 A lockup latch (``DLLx1``) is placed wherever a chain passes between
@@ -825,6 +931,14 @@ Two margins apply at placement, before routing. Every path has at least 50 ps
 of setup slack, for the longer routes and coupling that routing brings. Every
 path into a macro has at least 150 ps, for the hold buffers that the macro's
 inputs take after the clock tree is built.
+
+Hold is repaired in two steps. The tree and global routing repair it at both
+corners to a margin of 10 ps, which covers the amount by which their wire
+estimates miss extracted hold. The routed layout is then extracted, and a
+scripted ECO stage repairs what still falls short of 3 ps on the extracted
+wires, places the new buffers between the fixed cells and routes the changed
+nets again. Its margin covers the difference between the flow's extraction and
+sign-off's, which was under 1 ps at RTL freeze.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
