@@ -164,20 +164,30 @@ check-clock-case: $(RESULTS)/8_cts.odb
 
 # The whole sign-off, from a clean checkout to GDS, then the project's own checks
 SIGNOFF_OUT ?= build/signoff-full
-# --record writes the run's figures to runs/signoff.csv, for a release run
+# --record writes the run's figures to runs/signoff.csv; --release then compares a run with them
 SIGNOFF_ARGS ?=
-PROJECT_CHECKS := clock-report-final clock-structure floorplan-final slvt-final scan-wire workload-power ir-modes reset-x \
-  scan-shift netlist-bist handoff timing-summary
+LAYOUT_CHECKS := clock-report-final clock-structure floorplan-final slvt-final scan-wire workload-power ir-modes reset-x \
+  scan-shift netlist-bist handoff
+PROJECT_CHECKS := $(LAYOUT_CHECKS) timing-summary
+
+# Run one project check into its log and note the result: $(call project_check,CHECK)
+define project_check
+	if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OUT)-checks/$(1).log 2>&1; \
+	then echo "signoff: $(1) passed" >> $(SIGNOFF_OUT).checks; \
+	else echo "signoff: $(1) FAILED" >> $(SIGNOFF_OUT).checks; fi; \
+	tail -2 $(SIGNOFF_OUT)-checks/$(1).log
+endef
+
+# The checks of the layout run beside the sign-off command, and the timing
+# summary reads its reports after it
 signoff:
 	rm -rf $(RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
 	$(MAKE) final
-	-signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; tail -3 $(SIGNOFF_OUT).log
-	@mkdir -p $(SIGNOFF_OUT)-checks; for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)-checks/$$check.log 2>&1; \
-	  then echo "signoff: $$check passed" >> $(SIGNOFF_OUT).checks; \
-	  else echo "signoff: $$check FAILED" >> $(SIGNOFF_OUT).checks; fi; \
-	  tail -2 $(SIGNOFF_OUT)-checks/$$check.log; \
-	done
+	@mkdir -p $(SIGNOFF_OUT)-checks; \
+	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
+	  $(foreach check,$(LAYOUT_CHECKS),$(call project_check,$(check));) \
+	  wait $$run; tail -3 $(SIGNOFF_OUT).log
+	@$(call project_check,timing-summary)
 	@cat $(SIGNOFF_OUT).checks
 	@grep -h '^SIGNOFF' $(SIGNOFF_OUT).log
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log && ! grep -q FAILED $(SIGNOFF_OUT).checks
