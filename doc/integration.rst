@@ -10,6 +10,15 @@ the floorplan and budgets in *Fujairah-ITS specification*. This page gives
 what the chip must provide to each copy and what it must know of the block's
 behaviour.
 
+Outline
+-------
+
+The die is 355.968 um by 90.720 um (32,293.4 um2), with the core 2.16 um
+inside it on every side (351.648 um by 86.400 um). The long edges face north
+and south. The eleven macros stand in one row along the north edge, and the
+block's metal fills M1 to M9: signals on M1 to M7 and power on M8 and M9. The
+abstract view (`Hand-off views`_) gives the pins and obstructions.
+
 Clocks
 ------
 
@@ -30,6 +39,30 @@ latency.
 
 ``tap_tck`` runs at up to 50 MHz, asynchronous to both other clocks, and may
 stop while the TAP is not in use.
+
+.. list-table:: Insertion delay inside the block, release layout (``make clock-structure``)
+   :header-rows: 1
+
+   * - Clock
+     - Mean at SS
+     - Mean at FF
+     - Skew over all sinks, SS / FF
+   * - ``core_clk``
+     - 232.4 ps
+     - 134.4 ps
+     - 53.1 / 32.1 ps
+   * - ``reg_clk``
+     - 225.0 ps
+     - 131.5 ps
+     - 4.9 / 6.2 ps
+   * - ``tap_tck``
+     - 124.4 ps
+     - 76.7 ps
+     - 5.9 / 3.0 ps
+
+Port budgets count from the mean arrival at the registers, so a top that
+balances its own registers to the block's must allow for these latencies. The
+timing models carry them inside their arcs.
 
 Resets
 ------
@@ -242,10 +275,57 @@ block's outputs to its own registers, both counted from the mean clock arrival
 at the block's registers. The block is timed with a ``BUFx4`` driving each
 input and 5 fF on each output.
 
-The flow writes the pin order of the north and south edges from the placed
-pins, one file for the root complex and one for the mesh stop. The neighbours
-place their pins in that order, so that the wires between the edges run
-straight.
+The pins of each interface spread over a stretch of their edge. Offsets run
+from the die's west edge (north and south) or its south edge (west and east).
+
+.. list-table:: Pin stretches of the release layout
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Stretch (um)
+     - Layers
+   * - North
+     - ``msi_`` (66)
+     - 35.6 to 121.0
+     - M5, M7
+   * - North
+     - ``cmd_`` (140)
+     - 135.3 to 249.2
+     - M5, M7
+   * - South
+     - ``core_clk``, ``core_rst_n``
+     - 176.2 to 179.8
+     - M3, M5
+   * - South
+     - ``res_`` (66)
+     - 192.2 to 249.2
+     - M3, M5, M7
+   * - South
+     - ``fwd_`` (67)
+     - 251.0 to 268.8
+     - M3, M5, M7
+   * - South
+     - ``mreq_``, ``mrsp_`` (614)
+     - 270.1 to 354.2
+     - M3, M5, M7
+   * - West
+     - ``axi_``, ``reg_clk``, ``reg_rst_n`` (108)
+     - 5.4 to 85.3
+     - M4, M6
+   * - East
+     - ``scan_in``, ``scan_out`` (32), then ``scan_en``, ``scan_mode``,
+       ``tap_`` (7)
+     - 3.6 to 39.9
+     - M4, M6
+
+The forward link sits just west of the memory link, beside the residency
+column where the slice decides to forward or pend. ``make handoff`` writes the
+pin order of the north and south edges from the final layout, one file for
+the root complex (``pins_root_complex.csv``) and one for the mesh stop
+(``pins_mesh_stop.csv``), each pin with its direction, layer and offset from
+the die's west edge, from west to east. The neighbours place their pins in
+that order, so that the wires between the edges run straight.
 
 Test
 ----
@@ -263,7 +343,7 @@ each cell to the next. No chain has an odd number of inverters on its scan
 path, so ``scan_out`` returns ``scan_in`` inverted on a chain of odd length and
 as shifted in on a chain of even length.
 
-.. list-table:: Scan chains (``make handoff`` on the first layout of the third routed pass)
+.. list-table:: Scan chains of the release layout (``make handoff``)
    :header-rows: 1
 
    * - Chains
@@ -273,11 +353,11 @@ as shifted in on a chain of even length.
    * - 0 to 4
      - 805
      - inverted
-     - 2 each on chains 2, 3 and 4
+     - 2 each on chains 3 and 4
    * - 5 to 15
      - 804
      - as shifted in
-     - 2 each on chains 5, 6, 10, 11 and 12
+     - 2 each on chains 5 to 10
 
 The TAP is a standalone IEEE 1149.1 TAP. The chip's test controller decides
 how it reaches the four copies. Registers shift least significant bit first,
@@ -398,8 +478,8 @@ where it must fail.
      - ``fujairah_its.lef``
      - the timer, as the cell of a top that instantiates the block
    * - Timing models at SS and FF
-     - ``lib/fujairah_its_MODE_CORNER.lib`` for ``func``, ``capture`` and
-       ``shift``
+     - ``lib/fujairah_its_MODE_CORNER.lib`` for ``func``, ``capture``,
+       ``shift`` and ``bist``
      - the timer, which reads each one, and times the ``func`` model at SS
        in the same top against flat timing of the block
    * - Netlist, scan-stitched, macros as cells
@@ -421,10 +501,9 @@ where it must fail.
      - ``pins_root_complex.csv``, ``pins_mesh_stop.csv``
      - the abstract's pins
 
-The figures below come from ``make handoff`` on the first layout of the third
-routed pass (*Runs*, "Third routed pass and RTL freeze"). The release layout
-differs from it in the buffer on ``core_rst_n``, so run ``make handoff`` again
-on the layout that you take.
+The figures below come from ``make handoff`` in the closing run, on the
+release layout (*Runs*, "Closing pass and release 1.0"), except where a
+paragraph names another layout.
 
 Abstract
 ~~~~~~~~
@@ -446,19 +525,19 @@ has no obstruction.
    * - Layer
      - Share of the die
    * - M1
-     - 49.1%
+     - 48.8%
    * - M2
-     - 43.2%
+     - 43.4%
    * - M3
-     - 33.6%
+     - 32.9%
    * - M4
-     - 39.5%
+     - 38.1%
    * - M5
      - 10.2%
    * - M6
-     - 13.2%
+     - 13.9%
    * - M7
-     - 1.9%
+     - 2.8%
    * - M8
      - 56.4%
 
@@ -490,28 +569,28 @@ hold. The driving cell is the ``BUFx4`` of the corner's own library.
      - SS
      - FF
    * - ``core_clk``
-     - ``u_lookup.s3[162]``
-     - 217.4, 252.8
-     - 128.2, 147.8
+     - ``u_lookup.s3[135]``
+     - 214.1, 250.6
+     - 124.4, 144.5
    * - ``reg_clk``
-     - ``u_axi_slave.w_data[9]``
-     - 209.4, 238.9
-     - 122.1, 138.8
+     - ``u_axi_slave.ar_addr[5]``
+     - 210.3, 239.7
+     - 123.3, 140.3
    * - ``tap_tck``
-     - ``u_tap.dr_shift[5]``
-     - 114.2, 132.6
-     - 70.9, 81.7
+     - ``u_tap.state[2]``
+     - 115.0, 133.5
+     - 71.4, 82.3
 
 On the extracted layout the numbers time every input exactly as the
 references did. An output loses the clock reconvergence credit that its
-register shared with the reference register, at most 23.6 ps at SS and
-13.5 ps at FF. In ``capture`` and ``shift`` the resets reach the logic and
+register shared with the reference register, at most 29.3 ps at SS and
+16.9 ps at FF. In ``capture`` and ``shift`` the resets reach the logic and
 some outputs straight from their pins, under a ``set_max_delay
 -ignore_clock_latency``. There the reference form drops the arrival on the
 capture side only and the numbers count it on both sides, so 12 ports time
-differently, by up to 217.4 ps at SS and 128.2 ps at FF. Every slack stays
-positive: the worst in ``func`` is +44.8 ps of setup and +32.7 ps of hold at
-SS, and +12.2 ps of hold at FF.
+differently, by up to 214.1 ps at SS and 124.4 ps at FF. Every slack stays
+positive: the worst in ``func`` is +51.3 ps of setup and +31.2 ps of hold at
+SS, and +6.4 ps of hold at FF.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -548,10 +627,12 @@ differences have these sources:
 - The model reads its delays linearly between load points, and the 5 fF load
   on each output lies between two of them. This is the only term of size.
 
-The setup times agree within 0.08 ps, and the clock to output times within
-0.66 ps, at ``cmd_ready``. The tables alone cannot bound the linear reading,
-since the curve between two load points is not in the model, so the tolerance
-is set at 1.0 ps, the measured 0.66 ps with a third to spare. ``core_rst_n``
+On the release layout the largest difference is 0.82 ps, a clock to output
+time at ``cmd_ready`` (0.66 ps on the layout of the third pass). The tables
+alone cannot bound the linear reading, since the curve between two load
+points is not in the model, so the tolerance is set at 1.0 ps, from the
+differences measured on both layouts with some room. It is a measured bound,
+not a derived one. ``core_rst_n``
 and ``reg_rst_n`` are left out, since their constraint is a ``set_max_delay``
 from the port, which a model cannot carry.
 

@@ -597,9 +597,10 @@ the east edge. The routed signal wire is expected at 350 to 450 mm, which puts
 the scan wire at 4 to 5% of it, at or just above the limit of 4%. On the
 routed layout at RTL freeze, the wire that serves only the chains is 17.7 mm
 of 519.4 mm of signal wire, 3.40% (*Runs*, "Third routed pass and RTL
-freeze"). On a net that
-a scan input shares with logic, only the branch from the scan input to the
-net's first junction counts.
+freeze"). On the release layout, with the chains restitched on the clock
+tree, it is 17.5 mm of 514.7 mm, 3.41% (*Runs*, "Closing pass and release
+1.0"). On a net that a scan input shares with logic, only the branch from the
+scan input to the net's first junction counts.
 
 The TAP has the instructions ``IDCODE``, ``BYPASS``, ``BIST_CTRL`` and
 ``BIST_STATUS`` (*Fujairah-ITS interface*, "Test access port and memory
@@ -952,12 +953,18 @@ activity on the final netlist, not from a flat toggle rate, and the project's
 power script takes the heavier one. The block is one level, so it keeps the
 whole 3%, counted from its bump pads.
 
-On the final netlist at RTL freeze, with extracted parasitics at TT, the
-all-hit run draws 47.6 mW and BIST 43.6 mW over its March C- window (9.1%
-less), so the all-hit run is the IR workload. BIST is lighter because the
-smaller macros finish their march early: over the window the pending buffer is
-accessed in a quarter of the cycles and the residency ways in half. With every
-macro counted at one access a cycle, all-hit still leads by 5.9%.
+March C- steps one address on every macro at once, and the 64-word pending
+buffer and the 128-word residency ways take only the addresses below their
+depth. All eleven macros are therefore accessed together only in five runs of
+the march, of 64 to 192 cycles. The BIST workload is the longest of them (192
+cycles), which the bench prints as ``bist_all_start_ns`` and
+``bist_all_end_ns``. On the final netlist of the release run, with extracted
+parasitics at TT, BIST draws 49.3 mW over that window and the all-hit run
+47.5 mW over its 20,000 cycles, so BIST is the heavier by 3.6% and is the IR
+workload of the sign-off configuration (``make workload-power``). Averaged
+over its whole march, BIST would draw 43.7 mW. With every macro counted at
+one access a cycle, all-hit would lead by 5.7%, since the pending buffer is
+idle in it.
 
 A macro draws 3.0 mW for each access in a cycle on a 256x64, 2.0 mW on a
 128x64 and 4.5 mW on the 64x256. An all-hit translation reads all eight 256x64
@@ -1049,9 +1056,11 @@ furthest over their estimates (*Runs*, "Slot count"). Miss throughput at 24
 slots is about 80% of that at 32 in the bench. The routed layout at RTL
 freeze measured 981 clock buffers and 6,125 hold buffers, more than half of
 them on shift paths into scan inputs, and 70,900 placed cells in all. The
-check before the freeze left ``SLOT_COUNT`` at 24, and the planned size of the
-block is about 71,000 placed cells. No logic is added or removed to reach a
-size.
+check before the freeze left ``SLOT_COUNT`` at 24. Once the chains were
+restitched on the clock tree and the last hold repair moved to the extracted
+layout, the release run measured 3,308 hold buffers and 68,049 placed cells
+(*Runs*, "Closing pass and release 1.0"), so the planned size of the block is
+about 68,000 placed cells. No logic is added or removed to reach a size.
 
 Departures from the reviewed plan
 ---------------------------------

@@ -596,8 +596,8 @@ their activity from the dump, or if a report cannot be read.
 ``make check-ir-modes-fail`` shows each of these failures, and the limit, on a
 bad input in ``tests/cases/``.
 
-On the final layout of the release run of commit e017ee1 (*Runs*, "Third
-routed pass and RTL freeze"), ``make ir-modes`` gave:
+In the closing run on the release layout (*Runs*, "Closing pass and release
+1.0"), ``make ir-modes`` gave:
 
 .. list-table::
    :header-rows: 1
@@ -609,35 +609,39 @@ routed pass and RTL freeze"), ``make ir-modes`` gave:
      - Worst drop, VSS
    * - ``workload``
      - 20,000 cycles
-     - 47.6 / 43.8 mW
-     - 0.76% (5.3 mV)
-     - 0.91% (6.3 mV)
+     - 47.5 / 43.8 mW
+     - 0.80% (5.6 mV)
+     - 0.90% (6.3 mV)
    * - ``bist``
      - 192 cycles
-     - 49.2 / 45.9 mW
+     - 49.3 / 46.0 mW
      - 0.87% (6.1 mV)
      - 0.89% (6.2 mV)
    * - ``shift``
      - 200 cycles at 200 MHz
-     - 13.2 / 11.1 mW
-     - 0.28% (2.0 mV)
+     - 13.0 / 10.9 mW
+     - 0.27% (1.9 mV)
      - 0.30% (2.1 mV)
    * - ``capture``
      - 2 cycles
-     - 44.6 / 39.2 mW
-     - 0.81% (5.7 mV)
-     - 0.95% (6.7 mV)
+     - 27.9 / 22.7 mW
+     - 0.61% (4.3 mV)
+     - 0.69% (4.8 mV)
 
-Concurrent BIST draws 1.6 mW (3.3%) more than the all-hit run at TT, so it is
+Concurrent BIST draws 1.7 mW (3.6%) more than the all-hit run at TT, so it is
 the IR workload, although the all-hit run has the larger drop on VSS. The other
-four runs of concurrent access draw 49.22 to 49.24 mW with the same drops. Over
-the whole march, as ``make workload-power`` counts it, BIST draws 43.6 mW.
+four runs of concurrent access draw up to 49.31 mW with at most 0.89% of drop.
+Over the whole march BIST draws 43.7 mW. Every mode is under 2.4% at its own
+power, so the tester needs no slower shift clock or smaller capture for IR.
+The capture figure depends on the random load of the chains, of which one was
+simulated.
 
 The same run's upper bound for the all-hit workload is 1.48% on VDD and 2.03%
-on VSS at 83.4 mW. The sign-off command read 1.54% and 1.65% at 83.9 mW on the
-same layout, so the two agree on VDD and this script reads 0.38 points more on
-VSS. The two feed the rails and take the upper metal's resistance in their own
-ways, and the cause of the difference was not looked into.
+on VSS at 83.3 mW. The sign-off command read 1.64% on its worse rail at
+80.6 mW for the BIST workload in the same run, and 1.54% and 1.65% at 83.9 mW
+for the all-hit workload on the layout of the third pass. The two feed the
+rails and take the upper metal's resistance in their own ways, and the cause of
+the difference on VSS was not looked into.
 
 Limits
 ------

@@ -108,6 +108,17 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - 0 router violations, 0 in judged deck rules
      - 70,900
      - 10,215 cells (sign-off)
+   * - :doc:`closing-pass`, closing run
+     - 56083b9
+     - GDS, whole sign-off PASS with the lock applied, every project check
+       passed
+     - +46.3 (sign-off, extracted)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 0
+     - 0 router violations, 0 in judged deck rules
+     - 68,049
+     - 10,028 cells (sign-off)
 
 .. toctree::
    :hidden:
@@ -117,3 +128,4 @@ clock tree is built. Cells are placed cells, fill and taps aside.
    first-route
    second-route
    third-route
+   closing-pass

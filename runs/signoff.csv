@@ -1,22 +1,24 @@
 name,figure,value
+fujairah_its,bench_bist_all_end_ns,5476
+fujairah_its,bench_bist_all_start_ns,5284
 fujairah_its,bench_bist_end_ns,6548
 fujairah_its,bench_bist_start_ns,2632
-fujairah_its,bench_cycles,29069
+fujairah_its,bench_cycles,8705
 fujairah_its,bench_hit_latency_cycles,5
 fujairah_its,bench_hit_translations_per_kcycle,1000
 fujairah_its,bench_miss_translations_per_kcycle,362
 fujairah_its,bench_window_end_ns,26499
 fujairah_its,bench_window_start_ns,6499
-fujairah_its,cell_area_um2,10215.3
+fujairah_its,cell_area_um2,10027.6
 fujairah_its,core_area_um2,30382.4
 fujairah_its,die_area_um2,32293.4
 fujairah_its,excepted_endpoints,9028
 fujairah_its,exceptions,16
-fujairah_its,hold_slack_ns,0.011959
+fujairah_its,hold_slack_ns,0.00581
 fujairah_its,max_delays_ns,8
 fujairah_its,period_ns,1
-fujairah_its,power_mw,83.9608
-fujairah_its,setup_slack_ns,0.026407
+fujairah_its,power_mw,80.6279
+fujairah_its,setup_slack_ns,0.046254
 fujairah_its,synth_cells,58608
 fujairah_its,timed_endpoints,122586
-fujairah_its,wire_length_um,519425
+fujairah_its,wire_length_um,514730
