@@ -295,9 +295,23 @@ is 99.9% of lines and 98.8% of branches, and the mutants check kept 29 of 30
 Release run
 -----------
 
-The release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
-the commit that carries ``runs/signoff.csv``, had not run when this record was
-written.
+``make signoff SIGNOFF_ARGS=--release`` ran from a clean clone of commit
+538c351, which carries the closing run's ``runs/signoff.csv``, placed beside
+the lock. The layout rebuilt byte-identical to the closing run's (the final
+DEF compares equal), and the project checks ran beside the command:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS fujairah_its: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed with the same item counts as in the closing run,
+and the report marks the run as a release. Every project check passed:
+clock-report-final, clock-structure, floorplan-final, slvt-final, scan-wire,
+workload-power, ir-modes, reset-x, scan-shift, netlist-bist, handoff (24
+views, every read-back passed) and timing-summary. This is release 1.0.
 
 Not checked
 -----------

@@ -119,6 +119,17 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - 0 router violations, 0 in judged deck rules
      - 68,049
      - 10,028 cells (sign-off)
+   * - :doc:`closing-pass`, release 1.0
+     - 538c351
+     - GDS, whole sign-off PASS with ``--release``, every project check
+       passed
+     - +46.3 (sign-off, extracted)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 0
+     - 0 router violations, 0 in judged deck rules
+     - 68,049
+     - 10,028 cells (sign-off)
 
 .. toctree::
    :hidden:

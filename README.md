@@ -20,8 +20,8 @@ strip.
 
 ## Status
 
-The design is signed off by the closing run below. The RTL is frozen, and the
-outline is a locked limit. The whole flow runs from a clean checkout to GDS with `make signoff`,
+Release 1.0 is commit 538c351, signed off by the release run below. The RTL is
+frozen, and the outline is a locked limit. The whole flow runs from a clean checkout to GDS with `make signoff`,
 which runs the sign-off command in all four modes (`func`, `shift`, `capture`,
 `bist`) and, beside it, every project check and the hand-off views on the final
 layout.
@@ -32,10 +32,13 @@ layout.
   project check of that `make signoff` passed. The sign-off command refuses
   `--release` and `--record` together, so the record was written in this run
   of its own.
-- Release 1.0 is the run of `make signoff SIGNOFF_ARGS=--release` from a
-  clean clone of the commit that carries this record, placed beside the lock,
-  which compares its figures with the record. It has not run yet at this
-  commit.
+- Release 1.0: `make signoff SIGNOFF_ARGS=--release` from a clean clone of
+  commit 538c351, which carries that record, placed beside the lock. It gave
+  SIGNOFF PASS with 29 checks passed and the release bars applied, `record`
+  among them (every main figure within 2% of `runs/signoff.csv`), every
+  project check passed, and `make handoff` built and read back every view. Its
+  final DEF is byte-identical to the closing run's, so the figures of the table
+  below hold for both.
 
 Nothing is open in `signoff/pending`. Changes to the frozen RTL need a reason
 from a report, a review or a failing test. The record of both runs is
@@ -66,6 +69,7 @@ from a report, a review or a failing test. The record of both runs is
 | Routing, DRC and LVS | no class of error beyond a stock block's | 0 router violations, 0 markers in judged deck rules, LVS with 0 shorts and 0 opens | 56083b9, closing run (sign-off routing, drc, lvs) |
 | Hand-off views | every view built and read back | 24 views in `build/fujairah_its/handoff/`; the func SS model within 0.82 ps of flat timing (tolerance 1.0 ps) | 56083b9, closing run (handoff) |
 | Sign-off, four modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, `lock` and `goals` among them | 56083b9, closing run |
+| Release 1.0 | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks passed, `record` among them; every project check and the hand-off views passed | 538c351, release run |
 
 Some checks run on less than the whole:
 
