@@ -1,0 +1,1 @@
+7b1d165c21f4b5e16a4f140cf823e530
