@@ -5,7 +5,24 @@ RUN ?= $(DESIGN)
 RESULTS := build/$(RUN)
 THREADS ?= 4
 PLACE_THREADS ?= 8
-SOURCES ?= rtl/its_pkg.sv $(filter-out rtl/its_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_SOURCES := rtl/its_pkg.sv $(filter-out rtl/its_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Release 1.1 is an ECO on the routed layout of release 1.0, which this run
+# rebuilds from the frozen RTL. The ECO run synthesizes a copy of the RTL with
+# the patches of eco/ applied.
+START := build/$(DESIGN)
+ECO_RUN := $(DESIGN)_eco
+ECO_RESULTS := build/$(ECO_RUN)
+ECO_SOURCES := $(patsubst rtl/%,$(ECO_RESULTS)/source/%,$(RTL_SOURCES))
+ifeq ($(RUN),$(ECO_RUN))
+SOURCES ?= $(ECO_SOURCES)
+ROUTED := 14_hold_eco
+FLOORPLAN := $(START)/2_floorplan
+else
+SOURCES ?= $(RTL_SOURCES)
+ROUTED := 11_hold_eco
+FLOORPLAN := $(RESULTS)/2_floorplan
+endif
 MODES := func shift capture bist
 SDC_FILES := $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/base.sdc
 FLOW_HOME ?= /opt/orfs/flow
@@ -33,8 +50,8 @@ endef
 
 # Draw the layout of a stage
 define picture
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/$(1).def IMAGE=$(RESULTS)/$(1).png \
-	  openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/$(1).picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(@D)/$(1).def IMAGE=$(@D)/$(1).png \
+	  openroad -no_splash -exit flow/picture.tcl > $(@D)/$(1).picture.log 2>&1
 endef
 
 # Synthesis, from a copy of the sources so that the equivalence check reads the same text
@@ -75,17 +92,33 @@ $(foreach stage,$(STAGES),$(RESULTS)/$(stage).odb): $(RESULTS)/%.odb: $(RESULTS)
 	@grep -E '^(floorplan|pdn|scan_swap|scan_stitch|scan_restitch|cts|route_global|route_detail|hold_eco):|^worst slack|^tns|^Design area' $(RESULTS)/$*.log || true
 	$(call picture,$*)
 
+# Take back the start wires of untouched nets that an edit's routing left
+# open, and check the result: $(call restore,FOLDER,START_DEF,STAGE)
+EDIT_SCRIPTS := flow/incremental_route.tcl flow/restore_wires.py flow/read_restored.tcl
+define restore
+	if [ -f $(1)/$(3)_routed.def ]; then \
+	  $(PYTHON) flow/restore_wires.py --start $(2) --routed $(1)/$(3)_routed.def --nets $(1)/$(3)_restore.txt \
+	    --touched $(1)/$(3)_touched.txt --out $(1)/$(3).def > $(1)/$(3)_restore.log 2>&1 \
+	    || { tail -5 $(1)/$(3)_restore.log; exit 1; }; \
+	  RESULTS=$(1) STAGE=$(3) $(call layout,$(THREADS),flow/read_restored.tcl) >> $(1)/$(3)_restore.log 2>&1 \
+	    || { tail -20 $(1)/$(3)_restore.log; exit 1; }; \
+	  grep -E '^(restore_wires|restored):' $(1)/$(3)_restore.log; \
+	fi
+endef
+
 # Hold repair on the routed layout, from its wires extracted in a session before
-$(RESULTS)/11_hold_eco.inputs: $(RESULTS)/10_route_detail.odb flow/extract.tcl flow/hold_eco.tcl flow/settings.tcl \
-  $(SDC_FILES) FORCE
+$(RESULTS)/11_hold_eco.inputs: $(RESULTS)/10_route_detail.odb flow/extract.tcl flow/hold_eco.tcl $(EDIT_SCRIPTS) \
+  flow/settings.tcl $(SDC_FILES) FORCE
 	$(inputs)
 $(RESULTS)/11_hold_eco.odb: $(RESULTS)/11_hold_eco.inputs
 	@echo "layout: 11_hold_eco"
 	RESULTS=$(RESULTS) STAGE=10_route_detail $(call layout,$(THREADS),flow/extract.tcl) > $(RESULTS)/10_extract.log 2>&1 \
 	  || (tail -20 $(RESULTS)/10_extract.log; exit 1)
+	rm -f $(RESULTS)/11_hold_eco_routed.def
 	RESULTS=$(RESULTS) $(call layout,$(PLACE_THREADS),flow/hold_eco.tcl) > $(RESULTS)/11_hold_eco.log 2>&1 \
 	  || (tail -20 $(RESULTS)/11_hold_eco.log; exit 1)
 	@grep -E '^hold_eco:|^Design area' $(RESULTS)/11_hold_eco.log || true
+	$(call restore,$(RESULTS),$(RESULTS)/10_route_detail.def,11_hold_eco)
 	$(call picture,11_hold_eco)
 
 synth: $(RESULTS)/1_synth.v
@@ -94,17 +127,17 @@ pdn: $(RESULTS)/3_pdn.odb
 place_global: $(RESULTS)/6_scan_stitch.odb
 place: $(RESULTS)/7_place_detail.odb timing slvt check-floorplan
 cts: $(RESULTS)/8_cts.odb clock-report
-route: $(RESULTS)/11_hold_eco.odb
+route: $(RESULTS)/$(ROUTED).odb
 final: $(RESULTS)/final.gds
 
 # Final views, extracted timing and the GDS, merged with the cells' layout
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-$(RESULTS)/12_final.inputs: $(RESULTS)/11_hold_eco.odb flow/final.tcl flow/gds_merge.py flow/settings.tcl \
+$(RESULTS)/12_final.inputs: $(RESULTS)/$(ROUTED).odb flow/final.tcl flow/gds_merge.py flow/settings.tcl \
   $(SDC_FILES) FORCE
 	$(inputs)
 $(RESULTS)/final.gds: $(RESULTS)/12_final.inputs
 	@echo "layout: 12_final"
-	RESULTS=$(RESULTS) $(call layout,$(PLACE_THREADS),flow/final.tcl) > $(RESULTS)/12_final.log 2>&1 \
+	RESULTS=$(RESULTS) ROUTED=$(ROUTED) $(call layout,$(PLACE_THREADS),flow/final.tcl) > $(RESULTS)/12_final.log 2>&1 \
 	  || (tail -20 $(RESULTS)/12_final.log; exit 1)
 	@grep -E '^final:' $(RESULTS)/12_final.log || true
 	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(RESULTS)/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
@@ -162,17 +195,22 @@ check-clock-case: $(RESULTS)/8_cts.odb
 	    echo "check-clock-case: the report failed for another reason"; tail -5 $(RESULTS)/clock_case.log; exit 1; fi; \
 	  echo "check-clock-case: the late macro failed, as it must"
 
-# The whole sign-off, from a clean checkout to GDS, then the project's own checks
+# The whole sign-off of the current release, from a clean checkout to GDS,
+# then the project's own checks. Release 1.1 builds the release 1.0 layout,
+# patches it and signs off the patched layout; SIGNOFF_RUN=$(DESIGN) signs
+# off release 1.0 alone.
+SIGNOFF_RUN ?= $(ECO_RUN)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_RUN).toml
 SIGNOFF_OUT ?= build/signoff-full
 # --record writes the run's figures to runs/signoff.csv; --release then compares a run with them
 SIGNOFF_ARGS ?=
 LAYOUT_CHECKS := clock-report-final clock-structure floorplan-final slvt-final scan-wire workload-power ir-modes reset-x \
-  scan-shift netlist-bist handoff
+  scan-shift netlist-bist handoff $(if $(filter $(ECO_RUN),$(SIGNOFF_RUN)),check-start counter-saturate)
 PROJECT_CHECKS := $(LAYOUT_CHECKS) timing-summary
 
 # Run one project check into its log and note the result: $(call project_check,CHECK)
 define project_check
-	if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OUT)-checks/$(1).log 2>&1; \
+	if $(MAKE) --no-print-directory RUN=$(SIGNOFF_RUN) $(1) > $(SIGNOFF_OUT)-checks/$(1).log 2>&1; \
 	then echo "signoff: $(1) passed" >> $(SIGNOFF_OUT).checks; \
 	else echo "signoff: $(1) FAILED" >> $(SIGNOFF_OUT).checks; fi; \
 	tail -2 $(SIGNOFF_OUT)-checks/$(1).log
@@ -181,10 +219,10 @@ endef
 # The checks of the layout run beside the sign-off command, and the timing
 # summary reads its reports after it
 signoff:
-	rm -rf $(RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
-	$(MAKE) final
+	rm -rf $(START) $(ECO_RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
+	$(MAKE) RUN=$(SIGNOFF_RUN) final synth $(if $(filter $(ECO_RUN),$(SIGNOFF_RUN)),$(ECO_RESULTS)/design.json)
 	@mkdir -p $(SIGNOFF_OUT)-checks; \
-	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
 	  $(foreach check,$(LAYOUT_CHECKS),$(call project_check,$(check));) \
 	  wait $$run; tail -3 $(SIGNOFF_OUT).log
 	@$(call project_check,timing-summary)
@@ -194,7 +232,7 @@ signoff:
 
 # Floorplan, scan and SLVT checks on the final layout
 floorplan-final: $(RESULTS)/final.gds
-	$(PYTHON) flow/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/final.def --legal
+	$(PYTHON) flow/check_floorplan.py --floorplan $(FLOORPLAN).def --placed $(RESULTS)/final.def --legal
 slvt-final: $(RESULTS)/final.gds
 	$(PYTHON) flow/slvt_share.py $(RESULTS)/final.def
 
@@ -254,7 +292,7 @@ FORCE:
 # Simulation checks: reset from X, scan shift, and memory BIST on the netlist
 SIM_WORK := build/simchecks
 SIMULATOR = $(call simulate,{files},{top},{seed})
-STITCHED_NETLIST := $(RESULTS)/6_scan_stitch.v
+STITCHED_NETLIST := $(if $(filter $(ECO_RUN),$(RUN)),$(RESULTS)/final.v,$(RESULTS)/6_scan_stitch.v)
 SIM_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(RESULTS)/7_place_detail.v)
 
 .PHONY: reset-x scan-shift netlist-bist check-sims-fail workload-power check-power-fail
@@ -317,4 +355,4 @@ picture:
 	@echo "picture: doc/layout.png from $(LAST_DEF)"
 
 # Clock structure, timing summary, power and IR drop of every mode, and the hand-off views
-include flow/clock.mk flow/power.mk flow/handoff.mk
+include flow/clock.mk flow/power.mk flow/handoff.mk flow/eco.mk

@@ -11,7 +11,8 @@ foreach lib $fast_liberty_files {
     read_liberty $lib
   }
 }
-read_db $results/11_hold_eco.odb
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "11_hold_eco"}]
+read_db $results/$routed.odb
 source $platform/setRC.tcl
 # The platform gives M8 and M9 no resistance; take the extraction rules' values
 set_layer_rc -layer M8 -resistance $m8_resistance

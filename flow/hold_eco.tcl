@@ -1,7 +1,16 @@
 # Fujairah-ITS hold repair on the routed layout
 
 source flow/settings.tcl
+source flow/incremental_route.tcl
 set results $::env(RESULTS)
+
+# The routed stage to repair and the stage written, and the margin; a run
+# with a raised margin tests the repair on a layout that needs none
+set from [expr {[info exists ::env(HOLD_FROM)] ? $::env(HOLD_FROM) : "10_route_detail"}]
+set to [expr {[info exists ::env(HOLD_TO)] ? $::env(HOLD_TO) : "11_hold_eco"}]
+if {[info exists ::env(HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(HOLD_MARGIN)
+}
 
 foreach lib $liberty_files {
   read_liberty $lib
@@ -11,7 +20,7 @@ foreach lib $fast_liberty_files {
     read_liberty $lib
   }
 }
-read_db $results/10_route_detail.odb
+read_db $results/$from.odb
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
@@ -28,7 +37,7 @@ foreach mode $cts_modes {
   define_scene ${mode}_ss -mode $mode -liberty $liberty_files
   define_scene ${mode}_ff -mode $mode -liberty $fast_liberty_files
 }
-read_spef $results/10_route_detail.spef
+read_spef $results/$from.spef
 foreach mode $cts_modes {
   read_sdc -mode $mode constraints/$mode.sdc
   set_mode $mode
@@ -49,82 +58,57 @@ foreach scene [sta::scenes] {
 puts [format "hold_eco: worst hold %.1f ps against a margin of %.1f ps" $worst $eco_hold_margin]
 if {$worst >= $eco_hold_margin} {
   puts "hold_eco: 0 cells added"
-  write_db $results/11_hold_eco.odb
-  write_def $results/11_hold_eco.def
-  close [open $results/11_hold_eco_drc.rpt w]
+  write_db $results/$to.odb
+  write_def $results/$to.def
+  close [open $results/${to}_drc.rpt w]
   exit
 }
 remove_fillers
-set held {}
+global_route -start_incremental
+set masters {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set count_before [llength [$block getInsts]]
+set locked [lock_placed_cells $block]
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+unlock_cells $locked
+
+# Nets of the added and resized cells, which are the nets the repair touched
+set added 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  if {![dict exists $masters $name]} {
+    incr added
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+      lappend touched [[$pin getNet] getName]
+    }
+  }
 }
-set added [expr {[llength [$block getInsts]] - $count_before}]
 puts "hold_eco: $added cells added"
 
-# Route every signal net again from new guides once cells were added. Taking
-# up only the changed nets is not enough: the router then also takes up port
-# nets at the die's edge and leaves them open.
-if {$added} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -allow_congestion
-  detailed_route -output_drc $results/11_hold_eco_drc.rpt -verbose 1
-} else {
-  close [open $results/11_hold_eco_drc.rpt w]
-}
-
-# Nets with violations, as the router names them
-proc flagged_nets {report} {
-  set file [open $report]
-  set text [read $file]
-  close $file
-  lsort -unique [regexp -all -inline {net:\S+} $text]
-}
-
-# Route again, at most twice, the nets that the router leaves open
-for {set round 1} {$round <= 2} {incr round} {
-  set flagged [flagged_nets $results/11_hold_eco_drc.rpt]
-  if {![llength $flagged]} {
-    break
-  }
-  puts "hold_eco: round $round routes again [join $flagged]"
-  foreach item $flagged {
-    set net [$block findNet [string range $item 4 end]]
-    if {$net eq "NULL"} {
-      error "hold_eco: the router names $item, which is not in the design"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $results/11_hold_eco_drc.rpt -verbose 1
-}
-set flagged [flagged_nets $results/11_hold_eco_drc.rpt]
-if {[llength $flagged]} {
-  error "hold_eco: routing leaves violations on [join $flagged]"
-}
+# Route the touched nets
+set restore [route_touched_nets $block $touched $results/${to}_drc.rpt hold_eco]
 
 # Fill again
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-set antennas [check_antennas -report_file $results/11_antenna.rpt]
+set antennas [check_antennas -report_file $results/${to}_antenna.rpt]
 puts "hold_eco: $antennas antenna violations"
 report_design_area
 
-# Save
-write_db $results/11_hold_eco.odb
-write_def $results/11_hold_eco.def
+# Save the routed layout, and the nets whose start wires it takes back
+write_def $results/${to}_routed.def
+set file [open $results/${to}_restore.txt w]
+puts $file [join $restore \n]
+close $file
+set file [open $results/${to}_touched.txt w]
+puts $file [join [lsort -unique $touched] \n]
+close $file

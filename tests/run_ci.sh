@@ -24,20 +24,27 @@ step() {
 
 # Accept only a verdict that the sign-off command gives with exit 0
 verdict() {
-  local log=$1
-  shift
-  signoff run signoff/fujairah_its.toml "$@" > "$log" 2>&1
+  local config=$1
+  local log=$2
+  shift 2
+  signoff run "$config" "$@" > "$log" 2>&1
   local status=$?
   grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' "$log"
   [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
+# Release 1.1 is the frozen RTL with the patches of eco/; the flow checks run
+# on the frozen RTL, whose layout the release patches
 mkdir -p build
-step lock-design-bench-coverage-mutants verdict build/ci_function.log \
+step patched-rtl make build/fujairah_its_eco/design.json
+step lock-design-bench-coverage-mutants-1.1 verdict signoff/fujairah_its_eco.toml build/ci_function.log \
   --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step counter-saturation-rtl-1.1 make counter-saturate-rtl
+step counter-saturation-on-a-bad-input make check-counter-saturate-fail
 step flow-through-global-placement make ci-flow
 step equivalence make equivalence
-step early-signoff verdict build/ci_early.log --early "$results/6_scan_stitch.def" --out build/signoff-early
+step early-signoff verdict signoff/fujairah_its.toml build/ci_early.log --early "$results/6_scan_stitch.def" \
+  --out build/signoff-early
 step floorplan-checks-on-bad-inputs make check-cases
 step scan-wire-on-a-bad-input make check-scan-wire-fail
 step four-state-reset make reset-x

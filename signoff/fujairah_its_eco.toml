@@ -1,0 +1,16 @@
+include = ["signoff/fujairah_its.limits.toml", "signoff/fujairah_its.common.toml"]
+
+# Release 1.1: the error and drop counters saturate. The RTL is the frozen
+# RTL with the patches of eco/, and the layout is the release 1.0 layout with
+# the netlist change placed and routed on it.
+design = "build/fujairah_its_eco/design.json"
+
+[files]
+synth = "build/fujairah_its_eco/1_synth.v"
+def = "build/fujairah_its_eco/final.def"
+gds = "build/fujairah_its_eco/final.gds"
+
+# Every start cell, pin and clock tree cell stays where release 1.0 put it
+[frozen]
+start = "build/fujairah_its/final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
