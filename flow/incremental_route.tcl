@@ -40,10 +40,9 @@ proc router_violations {report} {
 
 # Route the nets of an edit again. The edit was made between
 # global_route -start_incremental and this call, and only the touched nets
-# lose their wires. The router can take up a few untouched nets on its way
-# and leave them open; routing those again opens others, so they are
-# returned, to get their wires back from the start layout. Any other
-# violation stops the stage.
+# lose their wires. A violation on a touched net sends that net round again,
+# at most twice. Any untouched net that the router leaves open or too close to
+# a neighbour is returned, to get its wires back from the start layout.
 proc route_touched_nets {block touched report label} {
   set touched [lsort -unique $touched]
   set destroyed 0
@@ -59,28 +58,60 @@ proc route_touched_nets {block touched report label} {
   }
   puts "$label: [llength $touched] touched nets, $destroyed of them had wires"
   global_route -end_incremental
-  detailed_route -output_drc $report -verbose 1
 
-  set restore {}
-  set others {}
-  foreach violation [router_violations $report] {
-    lassign $violation type nets
-    set untouched [expr {[llength $nets] > 0}]
-    foreach name $nets {
-      if {$name in $touched} {
-        set untouched 0
+  # Hold the untouched port nets as special nets while routing. Their wires
+  # run past the die's edge into the pins, and the router takes such wires up
+  # wherever it works and leaves them open at the pins.
+  set held {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  puts "$label: [llength $held] untouched port nets held while routing"
+
+  for {set round 1} {1} {incr round} {
+    detailed_route -output_drc $report -verbose 1
+    set again {}
+    set restore {}
+    foreach violation [router_violations $report] {
+      lassign $violation type nets
+      if {![llength $nets]} {
+        error "$label: the router reports a $type that names no net"
+      }
+      set mine {}
+      foreach name $nets {
+        if {$name in $touched} {
+          lappend mine $name
+        }
+      }
+      if {[llength $mine]} {
+        lappend again {*}$mine
+      } else {
+        lappend restore {*}$nets
       }
     }
-    if {$type eq "Open" && $untouched} {
-      lappend restore {*}$nets
-    } else {
-      lappend others "$type on [join $nets]"
+    set again [lsort -unique $again]
+    if {![llength $again]} {
+      break
+    }
+    if {$round == 3} {
+      error "$label: routing leaves violations on touched nets [join $again]"
+    }
+    puts "$label: round [expr {$round + 1}] routes again [join $again]"
+    foreach name $again {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-  if {[llength $others]} {
-    error "$label: routing leaves [llength $others] violations on the edit: [join $others {; }]"
+  foreach net $held {
+    $net clearSpecial
   }
   set restore [lsort -unique $restore]
-  puts "$label: routed clean but for [llength $restore] untouched nets left open: [join $restore]"
+  puts "$label: routed clean but for [llength $restore] untouched nets: [join [lrange $restore 0 19]]"
   return $restore
 }
