@@ -1,6 +1,6 @@
 # Release 1.1: saturating counters as an ECO on the release 1.0 layout
 
-.PHONY: start eco check-start counter-saturate counter-saturate-rtl check-counter-saturate-fail hold-eco-forced
+.PHONY: start eco check-start counter-saturate counter-saturate-rtl check-counter-saturate-fail hold-eco-forced counter-paths
 
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
@@ -99,3 +99,10 @@ $(ECO_RESULTS)/design.json: design.json $(ECO_SOURCES)
 	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["files"] = [name.replace("rtl/", "$(ECO_RESULTS)/source/", 1) for name in design["files"]]; \
 	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
+# Worst setup and hold into each counter's registers, in every mode at SS and
+# FF on the extracted final layout, of release 1.0 (RUN=$(DESIGN)) or 1.1
+counter-paths: $(RESULTS)/final.gds
+	RESULTS=$(RESULTS) $(call layout,$(THREADS),flow/counter_paths.tcl) > $(RESULTS)/counter_paths.log 2>&1 \
+	  || (tail -20 $(RESULTS)/counter_paths.log; exit 1)
+	@grep '^counter_paths:' $(RESULTS)/counter_paths.log | tee $(RESULTS)/counter_paths.rpt

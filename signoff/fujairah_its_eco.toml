@@ -14,3 +14,17 @@ gds = "build/fujairah_its_eco/final.gds"
 [frozen]
 start = "build/fujairah_its/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+
+# The patch only adds cells: 54 for each of the five counters and 7 shared
+# ones make 277, and the rest of 300 leaves room for repair buffers
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
