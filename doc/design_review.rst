@@ -10,7 +10,9 @@ command unit's order, the table-awaited state, per-slice tables, parked-slot
 release, the BIST drain, synchronized resets and the fill race) were reviewed
 again from the requirements and the change list alone, which found C-1 to
 C-15. A review of the routed layout, its constraints and its records at RTL
-freeze found L-1 to L-5. A high severity means a lost or wrong interrupt, a hang, or a port
+freeze found L-1 to L-5. The saturating error and drop counters of release
+1.1, and their application as an ECO on the release 1.0 layout, were reviewed
+from the requirements and the change alone, which found E-1 to E-7. A high severity means a lost or wrong interrupt, a hang, or a port
 that misbehaves, and a medium one a missed latency, throughput, size or
 layout target.
 
@@ -325,3 +327,61 @@ layout target.
      - The locked limits carry ``die_area_um2``, and the closing run is made
        from a clone beside the lock.
      - *Runs*, "Closing pass and release 1.0"
+   * - E-1
+     - If the OR that forces a counter bit to one sat between a scan mux and a
+       plain flip-flop, it would act during shift and load ones into the chain
+       when the shifted state looks like an overflow.
+     - high
+     - Does not apply: the counter bits are SDFHx1 scan flip-flops with the
+       mux inside, and the OR drives the functional D pin. SI and SE are not
+       touched.
+     - ``make scan-shift`` on the patched netlist
+   * - E-2
+     - New cells cannot go into a filled layout while every placed cell is
+       kept, and equivalence and timing alone do not sign off a patched
+       layout.
+     - medium
+     - The fill is taken out for the patch and placed again after it; fill is
+       not among the kept items. The patched layout has its own sign-off
+       configuration with the same limits, a ``[frozen]`` table and every
+       check.
+     - *Runs*, "Release 1.1: saturating error counters as an ECO"
+   * - E-3
+     - A reset taken ahead of the scan-mode select would force ones in scan
+       capture while the reset pin holds the counters at zero.
+     - low
+     - The patch takes the reset from the buffer tree behind the select, on a
+       net of the select's polarity.
+     - Equivalence with the RTL
+   * - E-4
+     - A clearing write seen for two core cycles would lose the events of
+       both.
+     - low
+     - Does not apply: the access is ``reg_req`` and not yet ``reg_ack``, and
+       ``reg_ack`` is a core register, so a write clears in one core cycle.
+     - Equivalence with the RTL
+   * - E-5
+     - Events between a software read and the clearing write are lost, so an
+       error counter can still understate.
+     - low
+     - Unchanged from release 1.0 and stated in *Fujairah-ITS interface*,
+       "Register port". A write that subtracts was not made, since the change
+       is held to saturation.
+     - None
+   * - E-6
+     - The deposit test, the clear in the cycle of an overflow, a reset at the
+       top and the bench's coverage and mutants of the new branch.
+     - low
+     - The saturation test covers all five counters and the three traffic
+       counters. The clear and the reset at the top rest on the equivalence
+       proofs. The sign-off bench cannot reach the new branch, and the
+       mutants of the sign-off command's draw fall outside it.
+     - *Fujairah-ITS verification*, "Counter saturation"
+   * - E-7
+     - Scan patterns, hand-off views and the block identifier after the
+       change.
+     - low
+     - The hand-off views are built again from the patched layout. No ATPG
+       patterns exist for either release. ``ID`` keeps 0x49545301, since the
+       change is held to the counters.
+     - ``make handoff``

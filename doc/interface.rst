@@ -473,30 +473,37 @@ cycle, the write is done first.
      - ``RANGE_DROPS``
      - RW, write clears
      - 0
-     - MSIs dropped for an ID out of range
+     - MSIs dropped for an ID out of range; stops at 0xFFFF_FFFF
    * - 0x030
      - ``UNMAPPED``
      - RW, write clears
      - 0
-     - Translations dropped for an invalid or unmapped entry
+     - Translations dropped for an invalid or unmapped entry; stops at 0xFFFF_FFFF
    * - 0x034
      - ``MEM_ERRORS``
      - RW, write clears
      - 0
-     - Memory responses with ``mrsp_error``
+     - Memory responses with ``mrsp_error``; stops at 0xFFFF_FFFF
    * - 0x038
      - ``PROTOCOL_ERRORS``
      - RW, write clears
      - 0
-     - Residency updates that the vPE's state does not expect
+     - Residency updates that the vPE's state does not expect; stops at 0xFFFF_FFFF
    * - 0x03C
      - ``CMD_ERRORS``
      - RW, write clears
      - 0
-     - Commands completed with an error
+     - Commands completed with an error; stops at 0xFFFF_FFFF
 
-The counters are 32 bits and wrap. A write of any value clears a counter; an
-event in the same cycle as the clear is lost. Table bases are 4 KiB aligned,
+The counters are 32 bits. ``FORWARDED``, ``PENDED`` and ``DOORBELLS`` wrap,
+since software reads them as differences. ``RANGE_DROPS``, ``UNMAPPED``,
+``MEM_ERRORS``, ``PROTOCOL_ERRORS`` and ``CMD_ERRORS`` are read as error
+indicators, so they stop at 0xFFFF_FFFF and hold that value until a write
+clears them. A counter can take several events in one cycle (``MEM_ERRORS`` up
+to three, from the lookup, command and pending units at once), and a count that
+would pass the top ends exactly at 0xFFFF_FFFF. A write of any value clears a
+counter; an event in the same cycle as the clear is lost. In release 1.0 all
+eight counters wrap. Table bases are 4 KiB aligned,
 so bits 11:0 read as zero. Changing a table base while ``CTRL.ENABLE`` is 1
 has an undefined effect on translations in flight.
 

@@ -47,7 +47,8 @@ of vPE state, and it turns each change into an invalidation key that reaches
 every cache, pipeline stage and slot and the pending buffer in the same cycle.
 
 The configuration registers and event counters sit behind an AXI4-Lite port on
-``reg_clk``, at half the core clock. A TAP on ``tap_tck`` starts memory BIST on
+``reg_clk``, at half the core clock. The three traffic counters wrap, and from
+release 1.1 the five error and drop counters stop at the top of their range. A TAP on ``tap_tck`` starts memory BIST on
 all eleven macros and reads its result.
 
 Units
@@ -761,7 +762,24 @@ in all, which at 53% needs a core of 30,392 um2. On the same grid that is
      - 32,293.4
 
 After the freeze, an RTL change needs a reason from a report, a review or a
-failing test, and keeps this outline.
+failing test, and keeps this outline. Once a release is signed off, the frozen
+RTL and scripts stay as they are, so that the build can rebuild the released
+layout. A later change is a patch in ``eco/`` that the build applies to a copy
+of the RTL, and a script that applies the same change to the released layout
+(see `Release 1.1`_). The changes since the freeze are these:
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.1
+     - ``RANGE_DROPS``, ``UNMAPPED``, ``MEM_ERRORS``, ``PROTOCOL_ERRORS`` and
+       ``CMD_ERRORS`` stop at 0xFFFF_FFFF (``eco/its_regs.patch``, in
+       ``its_regs`` alone)
+     - A change request from software, which reads these counters as error
+       indicators: a count that wraps past 2^32 can read as few or no errors
 
 Channels
 ~~~~~~~~
@@ -1061,6 +1079,71 @@ restitched on the clock tree and the last hold repair moved to the extracted
 layout, the release run measured 3,308 hold buffers and 68,049 placed cells
 (*Runs*, "Closing pass and release 1.0"), so the planned size of the block is
 about 68,000 placed cells. No logic is added or removed to reach a size.
+
+Release 1.1
+-----------
+
+Release 1.1 makes the five error and drop counters stop at 0xFFFF_FFFF. It is
+applied to the routed layout of release 1.0 as an ECO, so that every placed
+cell, pin, the pin order, the outline and the clock trees stay as they were.
+The build rebuilds release 1.0 from the frozen RTL and scripts, and checks
+that its final DEF is byte for byte the one signed off (``make start``). It
+then synthesizes the patched RTL, which the equivalence of the patch is proved
+against, and patches the layout (``make eco``).
+
+The patch is the smallest netlist change that gives the RTL's behaviour. Each
+of the five counters keeps its adder and gets an OR gate on the D pin of each
+of its 32 flip-flops, which forces a one when the count overflows and neither
+the core reset nor a clearing write holds it at zero. A count overflows when
+its bits 31 to 2 are all set and bits 1 and 0 plus the events of the cycle
+reach four. The clearing write is decoded again from the register-port
+flip-flops, and the reset is taken from the net of the core reset's buffer
+tree nearest the counters. Every object is found by name or by tracing from a
+named register, and the script fails if one is missing.
+
+.. list-table:: Patch cells
+   :header-rows: 1
+
+   * - Cells
+     - For each counter
+     - Placed
+   * - 32 OR2
+     - force each bit to one
+     - beside the bit's flip-flop
+   * - 6 OR5, 2 NOR3
+     - bits 31 to 2 all set
+     - at the counter's centre
+   * - NAND3, MAJ, NOR3 and an inverter
+     - one, two or three events in the cycle
+     - beside the event registers, whose outputs are weak and lie up to
+       110 um from the counter
+   * - 2 inverters, AO21, AO22, AND3
+     - bits 1 and 0 plus the events reach four, and the overflow
+     - at the counter's centre
+   * - AND4, NOR2, AND2, 2 buffers
+     - the clear, the hold and the set, and its fanout to 32 gates
+     - at the counter's centre and its two halves
+   * - 7 shared cells
+     - a counter write at word addresses 0x008 to 0x00F
+     - beside the register-port flip-flops
+
+The fill is taken out, the 277 new cells are placed at their targets, and only
+they are legalized, with every other cell locked. Only the nets that the patch
+touches lose their wires, and the router's incremental global route and the
+detailed router route them again. The router takes up the wires of port nets
+where it works, because they run past the die's edge into the pins, and
+cannot route them again at the pins, so the untouched port nets are held as
+special nets while it routes. Any untouched net that it still leaves open or
+too close to a neighbour gets its wires back from the start DEF, and the result
+is read back and checked by the router. The hold repair on the routed layout
+(``11_hold_eco``) uses the same routing.
+
+The OR gates add about 23 ps to every counter path, and the patch loads the
+counters' and event registers' outputs. The worst path of release 1.0
+(``u_regs.pulse_command[5]`` to ``u_regs.counter[5][31]``) then missed setup at
+SS. The logic cells of every setup path at SS with less than 15 ps of slack are
+therefore swapped to SLVT in place. The flavours share footprints and pins, so
+no cell moves and no wire changes. The hold repair then runs as on release 1.0.
 
 Departures from the reviewed plan
 ---------------------------------

@@ -643,6 +643,45 @@ for the all-hit workload on the layout of the third pass. The two feed the
 rails and take the upper metal's resistance in their own ways, and the cause of
 the difference on VSS was not looked into.
 
+Counter saturation
+------------------
+
+From release 1.1 the five error and drop counters stop at 0xFFFF_FFFF (see
+*Fujairah-ITS interface*, "Register port"). The bench cannot show this: reaching
+the top takes 2^32 events, its twelve runs are all taken, and it reads nothing
+inside the design. The saturation test (``make counter-saturate``,
+``tests/counter_saturate.py`` with ``tests/cases/counter_saturate_tb.sv``)
+therefore deposits values into the counters. It runs on the release 1.1 RTL
+that synthesis read, on its synthesized netlist and on the netlist of the
+patched layout, and ``make signoff`` runs it beside the sign-off command. It is
+not part of the sign-off command's bench, gate-level runs or mutants.
+
+The test instantiates the design with its own clocks and AXI4-Lite master. To
+place a counter near the top, it forces the counter's register for one rising
+edge of ``core_clk`` and releases it: in the RTL the variable, in a netlist the
+D pins of the 32 flip-flops, which the script finds by name in the netlist. It
+makes events the same way, through the three one-bit event registers of each
+counter, alone, in pairs and all three in one cycle. Every value is read
+through the register port. For each of the five counters it shows:
+
+- the top reached exactly from 0xFFFF_FFFC with one event of each source, and
+  from 0xFFFF_FFFD with all three in one cycle;
+- the top reached from 0xFFFF_FFFE with each pair and with all three, and held
+  from 0xFFFF_FFFF under each single source;
+- the value held over six cycles of events of every source and all together;
+- a write of 0x5A5A_5A5A that clears it, after which one event counts 1.
+
+``FORWARDED``, ``PENDED`` and ``DOORBELLS`` wrap to the small value that the
+events give, from 0xFFFF_FFFD, 0xFFFF_FFFE and 0xFFFF_FFFF. At the end every
+counter reads 1, so no deposit reached another counter. On the release 1.0 RTL
+(``make check-counter-saturate-fail``) the test fails, as it must, with
+``MEM_ERRORS`` read as 0 after three events from 0xFFFF_FFFD.
+
+The test does not cover an event in the cycle of a clearing write, or a reset
+while a counter is at the top. The equivalence of the patched netlist with the
+resynthesized RTL and with the RTL covers both, since the clear and the reset
+take precedence over saturation in the RTL.
+
 Limits
 ------
 
@@ -661,6 +700,8 @@ The bench does not check the following:
 - That a register access passed to the core domain before a register port
   reset completes, because its effect cannot be told from the access not
   having happened.
-- Counter wrap at 32 bits, changes of a vPE's pending table base, and ITT
-  tables shared between devices.
+- Changes of a vPE's pending table base, and ITT tables shared between
+  devices.
+- Counter saturation and wrap at 32 bits, which the saturation test covers
+  outside the bench (see `Counter saturation`_).
 - ``scan_out`` and scan, which the scan shift simulation covers.
