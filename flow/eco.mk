@@ -22,7 +22,8 @@ check-start:
 	@if cmp -s $(START)/final.def.md5 eco/start.md5; then echo "check-start: $(START)/final.def is release 1.0's, MD5 $$(cat eco/start.md5)"; \
 	  else echo "check-start: $(START)/final.def has MD5 $$(cat $(START)/final.def.md5), release 1.0's is $$(cat eco/start.md5)"; exit 1; fi
 
-# Patch the netlist on the start layout, placing and routing only what changes
+# Patch the netlist on the start layout, placing and routing only what changes.
+# The chains and the grid's feed points are the start's.
 $(ECO_RESULTS)/13_eco.inputs: flow/eco.tcl $(EDIT_SCRIPTS) flow/settings.tcl constraints/func.sdc eco/start.md5 FORCE
 	$(MAKE) --no-print-directory start
 	@mkdir -p $(@D)
@@ -31,6 +32,7 @@ $(ECO_RESULTS)/13_eco.inputs: flow/eco.tcl $(EDIT_SCRIPTS) flow/settings.tcl con
 $(ECO_RESULTS)/13_eco.odb: $(ECO_RESULTS)/13_eco.inputs
 	@echo "layout: 13_eco"
 	rm -f $(ECO_RESULTS)/13_eco_routed.def
+	cp $(START)/scan_chains.txt $(START)/ir_sources.toml $(START)/ir_sources_VDD.vsrc $(START)/ir_sources_VSS.vsrc $(ECO_RESULTS)/
 	RESULTS=$(ECO_RESULTS) START=$(START) $(call layout,$(PLACE_THREADS),flow/eco.tcl) > $(ECO_RESULTS)/13_eco.log 2>&1 \
 	  || (tail -20 $(ECO_RESULTS)/13_eco.log; exit 1)
 	@grep -E '^eco:|^Design area' $(ECO_RESULTS)/13_eco.log || true

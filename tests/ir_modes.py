@@ -17,7 +17,7 @@ from simulation import CheckError, ROOT, say
 
 CHECK = "ir-modes"
 SCRIPT = "flow/ir_modes.tcl"
-SIGNOFF_CONFIG = ROOT / "signoff/fujairah_its.toml"
+SIGNOFF_CONFIG = ROOT / "signoff/fujairah_its.common.toml"
 LIMITS = ROOT / "signoff/fujairah_its.limits.toml"
 SCAN_BENCH = ROOT / "tests/cases/scan_power_tb.sv"
 MACRO_COUNTS = {"fakeram_256x64": 8, "fakeram7_128x64": 2, "fakeram7_64x256": 1}

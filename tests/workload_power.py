@@ -18,7 +18,7 @@ from simulation import CheckError, ROOT, say
 
 CHECK = "workload-power"
 SCRIPT = "flow/workload_power.tcl"
-SIGNOFF_CONFIG = ROOT / "signoff/fujairah_its.toml"
+SIGNOFF_CONFIG = ROOT / "signoff/fujairah_its.common.toml"
 SCOPE = ["its_tb", "dut"]
 # Instances of each macro master in the block
 MACRO_COUNTS = {"fakeram_256x64": 8, "fakeram7_128x64": 2, "fakeram7_64x256": 1}
