@@ -459,7 +459,11 @@ Hand-off views
 
 ``make handoff`` builds every view from the final layout into
 ``build/fujairah_its/handoff/`` and reads each one back with the tool that
-consumes it. The target fails, with the reason printed, if a view cannot be
+consumes it. For release 1.1, ``make RUN=fujairah_its_eco handoff`` builds them
+from the patched layout into ``build/fujairah_its_eco/handoff/``, which
+``make signoff`` does. Release 1.1 keeps the pins, the pin order, the outline,
+the clock trees and the scan chains of release 1.0, so the tables of this
+document hold for both. The target fails, with the reason printed, if a view cannot be
 built or a read-back fails. Each read-back prints a line with ``PASS`` or
 ``FAIL``, and ``make check-handoff-fail`` runs each of them on a bad input,
 where it must fail.
