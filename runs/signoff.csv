@@ -22,3 +22,26 @@ fujairah_its,setup_slack_ns,0.046254
 fujairah_its,synth_cells,58608
 fujairah_its,timed_endpoints,122586
 fujairah_its,wire_length_um,514730
+fujairah_its_eco,bench_bist_all_end_ns,5476
+fujairah_its_eco,bench_bist_all_start_ns,5284
+fujairah_its_eco,bench_bist_end_ns,6548
+fujairah_its_eco,bench_bist_start_ns,2632
+fujairah_its_eco,bench_cycles,8705
+fujairah_its_eco,bench_hit_latency_cycles,5
+fujairah_its_eco,bench_hit_translations_per_kcycle,1000
+fujairah_its_eco,bench_miss_translations_per_kcycle,362
+fujairah_its_eco,bench_window_end_ns,26499
+fujairah_its_eco,bench_window_start_ns,6499
+fujairah_its_eco,cell_area_um2,10054
+fujairah_its_eco,core_area_um2,30382.4
+fujairah_its_eco,die_area_um2,32293.4
+fujairah_its_eco,excepted_endpoints,9028
+fujairah_its_eco,exceptions,16
+fujairah_its_eco,hold_slack_ns,0.005918
+fujairah_its_eco,max_delays_ns,8
+fujairah_its_eco,period_ns,1
+fujairah_its_eco,power_mw,80.6308
+fujairah_its_eco,setup_slack_ns,0.043068
+fujairah_its_eco,synth_cells,58588
+fujairah_its_eco,timed_endpoints,122586
+fujairah_its_eco,wire_length_um,517163
