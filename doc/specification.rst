@@ -1131,9 +1131,9 @@ The fill is taken out, the 277 new cells are placed at their targets, and only
 they are legalized, with every other cell locked. Only the nets that the patch
 touches lose their wires, and the router's incremental global route and the
 detailed router route them again. The router takes up the wires of port nets
-where it works, because they run past the die's edge into the pins, and
-cannot route them again at the pins, so the untouched port nets are held as
-special nets while it routes. Any untouched net that it still leaves open or
+where it works, and cannot route them again at the pins. Their wires run past
+the die's edge into the pins, which is the likely cause. The untouched port
+nets are therefore held as special nets while it routes. Any untouched net that it still leaves open or
 too close to a neighbour gets its wires back from the start DEF, and the result
 is read back and checked by the router. The hold repair on the routed layout
 (``11_hold_eco``) uses the same routing.

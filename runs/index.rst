@@ -130,6 +130,28 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - 0 router violations, 0 in judged deck rules
      - 68,049
      - 10,028 cells (sign-off)
+   * - :doc:`release-1-1`, record run
+     - 34bf093
+     - ECO on the release 1.0 layout, whole sign-off PASS with ``frozen``,
+       every project check passed
+     - +43.1 (sign-off, extracted)
+     - 0
+     - +5.9 at FF (sign-off)
+     - 0
+     - 0 router violations, 0 in judged deck rules
+     - 68,326
+     - 10,054 cells (sign-off)
+   * - :doc:`release-1-1`, release 1.1
+     - 4ce40bd
+     - ECO on the release 1.0 layout, whole sign-off PASS with ``--release``,
+       every project check passed
+     - +43.1 (sign-off, extracted)
+     - 0
+     - +5.9 at FF (sign-off)
+     - 0
+     - 0 router violations, 0 in judged deck rules
+     - 68,326
+     - 10,054 cells (sign-off)
 
 .. toctree::
    :hidden:
@@ -140,3 +162,4 @@ clock tree is built. Cells are placed cells, fill and taps aside.
    second-route
    third-route
    closing-pass
+   release-1-1

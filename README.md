@@ -20,62 +20,79 @@ strip.
 
 ## Status
 
-Release 1.0 is commit 538c351, signed off by the release run below. The RTL is
-frozen, and the outline is a locked limit. The whole flow runs from a clean checkout to GDS with `make signoff`,
-which runs the sign-off command in all four modes (`func`, `shift`, `capture`,
-`bist`) and, beside it, every project check and the hand-off views on the final
-layout.
+Release 1.1 is the current release. In it the five error and drop counters
+(`RANGE_DROPS`, `UNMAPPED`, `MEM_ERRORS`, `PROTOCOL_ERRORS`, `CMD_ERRORS`) stop
+at 0xFFFF_FFFF instead of wrapping. It was made as an ECO on the routed layout
+of release 1.0: the frozen RTL and scripts stay as they are, the RTL change is
+a patch in `eco/`, and a script applies the netlist change to the release 1.0
+layout, with every placed cell, pin, the pin order, the outline and the clock
+trees kept. `make signoff` rebuilds release 1.0 from a clean checkout, checks
+that its final DEF is the one signed off, patches it, and runs the sign-off
+command on the patched layout in all four modes (`func`, `shift`, `capture`,
+`bist`) with every project check and the hand-off views beside it.
 
-- Closing run: `signoff run` with `--record` on the layout that
-  `make signoff` rebuilt from a clean clone of commit 56083b9, placed beside the
-  lock. It gave SIGNOFF PASS with 28 checks passed, `lock` and `goals` among them, and wrote `runs/signoff.csv`, and every
-  project check of that `make signoff` passed. The sign-off command refuses
-  `--release` and `--record` together, so the record was written in this run
-  of its own.
-- Release 1.0: `make signoff SIGNOFF_ARGS=--release` from a clean clone of
-  commit 538c351, which carries that record, placed beside the lock. It gave
-  SIGNOFF PASS with 29 checks passed and the release bars applied, `record`
-  among them (every main figure within 2% of `runs/signoff.csv`), every
-  project check passed, and `make handoff` built and read back every view. Its
-  final DEF is byte-identical to the closing run's, so the figures of the table
-  below hold for both.
+- Record run: `signoff run signoff/fujairah_its_eco.toml --record` on the
+  layout that `make eco` built from commit 34bf093 in the working folder. It
+  gave SIGNOFF PASS with 29 checks passed, `lock`, `goals` and `frozen` among
+  them, and wrote the release 1.1 rows of `runs/signoff.csv`. Every project
+  check passed, three of them after a fix of their inputs (fad5a8a).
+- Release 1.1: `make signoff SIGNOFF_ARGS=--release` from a clean clone of
+  commit 4ce40bd, which carries that record, placed beside the lock. It gave
+  SIGNOFF PASS with 30 checks passed and the release bars applied, `frozen`,
+  `goals`, `lock` and `record` among them (25 figures within 2% of
+  `runs/signoff.csv`), and every project check and the hand-off views passed.
+  The start check passed on its rebuilt release 1.0, and its patched final DEF
+  is byte-identical to the record run's, so the figures of the table below
+  hold for both.
 
-Nothing is open in `signoff/pending`. Changes to the frozen RTL need a reason
-from a report, a review or a failing test. The record of both runs is
-"Closing pass and release 1.0" in [runs/](runs/index.rst).
+To rebuild release 1.0's layout, run `make final` (the default `RUN` builds
+`build/fujairah_its/` from the frozen RTL) and `make check-start`, which holds
+its final DEF to release 1.0's MD5 in `eco/start.md5`. `make signoff
+SIGNOFF_RUN=fujairah_its` signs off release 1.0 alone. Release 1.0 itself is
+commit 538c351, recorded in bbdcb71.
+
+Nothing is open in `signoff/pending`. The records are "Release 1.1: saturating
+error counters as an ECO" and "Closing pass and release 1.0" in
+[runs/](runs/index.rst).
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| Frozen outline, a locked goal | `die_area_um2` 32,293 to 32,294 | core 351.648 x 86.400 um, die 355.968 x 90.720 um, `die_area_um2` 32,293.4; 53.0% at the floorplan, aspect 4.07 | 56083b9, closing run (sign-off goals, floorplan-final) |
-| All-hit latency, ingress register to forward register | at most 7 cycles | 5 cycles | 56083b9, closing run (sign-off bench) |
-| All-hit throughput | at least 1000 per 1,000 cycles | 1000 | 56083b9, closing run (sign-off bench) |
-| Setup at SS, 1.0 GHz, func, capture and bist | slack of at least 0 | +60.3 ps in func and bist; +46.3 ps in capture, the reset's bounded path to `fwd_active` | 56083b9, closing run (sign-off slack, timing-summary) |
-| Setup at SS, shift at 200 MHz | slack of at least 0 | +790.6 ps | 56083b9, closing run (sign-off slack) |
-| Hold at SS and FF, every mode | slack of at least 0 | +5.8 ps at FF, +30.7 ps at SS, 0 failing endpoints | 56083b9, closing run (sign-off slack, timing-summary) |
-| Clock skew, all sinks with macros | 80 ps | 44.1 ps at SS, 32.1 ps at FF | 56083b9, closing run (clock-report-final) |
-| reg_clk against the mean core_clk insertion | within 20 ps | -7.2 ps at SS, -2.8 ps at FF | 56083b9, closing run (clock-report-final) |
-| SLVT share | at most 35% of cells | 0% (0 of 68,049 cells) | 56083b9, closing run (slvt-final) |
-| Static IR at the heavier workload's power | 2.4% per rail (3% at 1.25 times) | 1.64% (11.5 mV) on concurrent BIST, the heavier workload | 56083b9, closing run (sign-off ir) |
-| Power of the two workloads, at TT | the heavier is the IR workload | concurrent BIST 49.3 mW over its 192 cycles, all-hit 47.5 mW over 20,000 cycles: BIST heavier by 3.6% | 56083b9, closing run (workload-power) |
-| Static IR of every mode at its own power | 2.4% for all-hit and BIST; shift and capture reported | all-hit 0.90%, BIST 0.89%, shift at 200 MHz 0.30%, capture at 1 GHz 0.69%, worst rail each; no tester action needed | 56083b9, closing run (ir-modes) |
-| Scan chains | 16, none more than 1% over the average | 16 of 804 to 805 flops (0.09% from the average), 16 lockup latches | 56083b9, closing run (floorplan-final) |
-| Scan wire | under 4% of routed signal wire | 3.41% (17.5 of 514.7 mm) | 56083b9, closing run (scan-wire) |
-| Scan shift on the final netlist | every chain | every chain shifts, reg_clk 1 ns early and late | 56083b9, closing run (scan-shift) |
-| Memory BIST on the final netlist | passes and names a failing macro | passes, and names each of the 11 macros | 56083b9, closing run (netlist-bist) |
-| Reset from X | no control output unknown | none, on the RTL and the stitched netlist | 56083b9, closing run (reset-x) |
-| Placed cells | about 68,000 (corrected from 50,000) | 68,049, with 3,308 hold buffers; `SLOT_COUNT` 24, the bottom of its range | 56083b9, closing run (sign-off placement) |
-| Coverage | 90% of lines and branches | 99.9% of lines, 98.8% of branches, in CI as well | 56083b9, closing run (sign-off coverage) |
-| Mutants | the sign-off command's draw | 29 of 30, 19 of 20 control; survivors listed in the verification document | 56083b9, closing run (sign-off mutants) |
-| Routing, DRC and LVS | no class of error beyond a stock block's | 0 router violations, 0 markers in judged deck rules, LVS with 0 shorts and 0 opens | 56083b9, closing run (sign-off routing, drc, lvs) |
-| Hand-off views | every view built and read back | 24 views in `build/fujairah_its/handoff/`; the func SS model within 0.82 ps of flat timing (tolerance 1.0 ps) | 56083b9, closing run (handoff) |
-| Sign-off, four modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, `lock` and `goals` among them | 56083b9, closing run |
-| Release 1.0 | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks passed, `record` among them; every project check and the hand-off views passed | 538c351, release run |
+| Frozen outline, a locked goal | `die_area_um2` 32,293 to 32,294 | core 351.648 x 86.400 um, die 355.968 x 90.720 um, `die_area_um2` 32,293.4 | 34bf093, record run (sign-off goals) |
+| ECO kept the release 1.0 layout | `frozen`: ports, placement, pins, pin order, outline, clock tree | 277 cells added, 0 removed, 0 moved, 93 resized (SLVT in place), 641 nets rerouted; start DEF MD5 7b1d165c21f4b5e16a4f140cf823e530 | 34bf093, record run (sign-off frozen, check-start) |
+| Counter saturation | the five error and drop counters stop at 0xFFFF_FFFF, the traffic counters wrap | 126 cases pass on the 1.1 RTL, its netlist and the patched netlist; release 1.0 fails | 34bf093, record run (counter-saturate) |
+| All-hit latency, ingress register to forward register | at most 7 cycles | 5 cycles | 34bf093, record run (sign-off bench) |
+| All-hit throughput | at least 1000 per 1,000 cycles | 1000 | 34bf093, record run (sign-off bench) |
+| Setup at SS, 1.0 GHz, func, capture and bist | slack of at least 0 | +63.8 ps in func and bist; +43.1 ps in capture, the reset's bounded path to `fwd_active` | 34bf093, record run (sign-off slack, timing-summary) |
+| Setup at SS, shift at 200 MHz | slack of at least 0 | +790.6 ps | 34bf093, record run (sign-off slack) |
+| Hold at SS and FF, every mode | slack of at least 0 | +5.9 ps at FF, +27.6 ps at SS, 0 failing endpoints | 34bf093, record run (sign-off slack, timing-summary) |
+| Clock skew, all sinks with macros | 80 ps | 44.1 ps at SS, 32.1 ps at FF | 34bf093, record run (clock-report-final) |
+| reg_clk against the mean core_clk insertion | within 20 ps | -7.1 ps at SS, -2.7 ps at FF | 34bf093, record run (clock-report-final) |
+| SLVT share | at most 35% of cells | 0.1% (100 of 68,326 cells, the ECO's swaps) | 34bf093, record run (slvt-final) |
+| Static IR at the heavier workload's power | 2.4% per rail (3% at 1.25 times) | 1.64% (11.5 mV) on concurrent BIST, the heavier workload | 34bf093, record run (sign-off ir) |
+| Power of the two workloads, at TT | the heavier is the IR workload | concurrent BIST 49.3 mW over its 192 cycles, all-hit 47.5 mW over 20,000 cycles: BIST heavier by 3.6% | 34bf093, record run (workload-power) |
+| Static IR of every mode at its own power | 2.4% for all-hit and BIST; shift and capture reported | all-hit 0.90%, BIST 0.89%, shift at 200 MHz 0.30%, capture at 1 GHz 0.69%, worst rail each; no tester action needed | 34bf093, record run (ir-modes) |
+| Scan chains | 16, none more than 1% over the average | 16 of 804 to 805 flops (0.09% from the average), 16 lockup latches, kept from release 1.0 | 34bf093, record run (floorplan-final) |
+| Scan wire | under 4% of routed signal wire | 3.38% (17.5 of 517.2 mm) | 34bf093, record run (scan-wire) |
+| Scan shift on the final netlist | every chain | every chain shifts, reg_clk 1 ns early and late | 34bf093, record run (scan-shift) |
+| Memory BIST on the final netlist | passes and names a failing macro | passes, and names each of the 11 macros | 34bf093, record run (netlist-bist) |
+| Reset from X | no control output unknown | none, on the 1.0 RTL and the patched netlist | 34bf093, record run (reset-x) |
+| Placed cells | about 68,000 (corrected from 50,000) | 68,326: release 1.0's 68,049 with 3,308 hold buffers, and the ECO's 277 | 34bf093, record run (sign-off placement) |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.6% of branches on the 1.1 RTL, in CI as well | 34bf093, record run (sign-off coverage) |
+| Mutants | the sign-off command's draw | 29 of 30, 19 of 20 control; the survivors of release 1.0, none in the new logic | 34bf093, record run (sign-off mutants) |
+| Routing, DRC and LVS | no class of error beyond a stock block's | 0 router violations, 0 markers in judged deck rules, LVS with 0 shorts and 0 opens | 34bf093, record run (sign-off routing, drc, lvs) |
+| Equivalence of the patch | `equiv` with the 1.1 synthesis, `rtl` with the 1.1 RTL | both pass, with `scan_en` and `scan_mode` at 0 | 34bf093, record run (sign-off equiv, rtl) |
+| Hand-off views | every view built and read back | 24 views in `build/fujairah_its_eco/handoff/`; the func SS model within 0.83 ps of flat timing (tolerance 1.0 ps) | 34bf093, record run (handoff) |
+| Hold repair with routing, forced case | routes clean | 455 buffers at an 8 ps margin on the 1.1 layout, 0 violations on read-back | 34bf093 (hold-eco-forced) |
+| Sign-off, four modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `lock`, `goals` and `frozen` among them | 34bf093, record run |
+| Release 1.1 | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed, `frozen` and `record` among them; every project check and the hand-off views passed | 4ce40bd, release run |
+| Release 1.0 | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks passed, `record` among them | 538c351, release run of 1.0 |
 
 Some checks run on less than the whole:
 
 - The DRC deck ran on 72 of 360 of the die's windows, as the sign-off
-  command draws them. Markers in 13 rules that stock blocks break too are
-  not judged (35,224 in the closing run).
+  command draws them. Markers in 14 rules that stock blocks break too are
+  not judged (35,247 in the release 1.1 record run, 35,224 in 13 rules on
+  release 1.0).
 - ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins
   and extracted no device. The SRAM macros are black boxes in DRC and LVS, and
   their timing views are typical only, so paths that touch them are estimates.
@@ -85,6 +102,12 @@ Some checks run on less than the whole:
   access. Activity comes from simulation without delays, so glitch power is
   left out.
 - The timing models were compared with flat timing at SS in `func` only.
+- The saturation test runs outside the sign-off command's bench, which can
+  neither reach 2^32 events nor read inside the design, and reaches the top of
+  the range by deposits.
+- The router takes up port nets where it works on a routed layout, so the
+  ECO's routing holds the untouched ones as special nets; the cause is
+  inferred, not confirmed (see the release 1.1 record).
 
 ## Using the repository
 
@@ -103,8 +126,13 @@ Other targets:
 | `make ci-flow` | The flow through global placement and scan stitching, with its checks |
 | `make equivalence` | Equivalence of the last netlist of `ci-flow` with the RTL |
 | `make cts`, `make route`, `make final` | The clock tree with the chains restitched by leaf buffer, routing with the last hold repair on the extracted routed layout, and the final views and merged GDS, each stage from the database of the one before |
-| `make signoff` | From a clean build folder to GDS, then the sign-off command with every project check beside it on the final layout; passes only on SIGNOFF PASS with every check passed (`SIGNOFF_ARGS=--record` writes the run table, `SIGNOFF_ARGS=--release` compares a run with it) |
-| `make handoff` | The hand-off views in `build/fujairah_its/handoff/`, each read back by the tool that consumes it |
+| `make signoff` | From a clean build folder to the release 1.1 GDS (release 1.0 rebuilt, checked and patched), then the sign-off command with every project check beside it on the patched layout; passes only on SIGNOFF PASS with every check passed (`SIGNOFF_ARGS=--record` writes the run table, `SIGNOFF_ARGS=--release` compares a run with it, `SIGNOFF_RUN=fujairah_its` signs off release 1.0) |
+| `make start`, `make check-start` | The release 1.0 layout from the frozen RTL, and the check that its final DEF has release 1.0's MD5 |
+| `make eco` | Release 1.1: the patched RTL and its synthesis, the netlist patch on the release 1.0 layout with incremental routing, SLVT swaps on short setup paths, hold repair and the final views in `build/fujairah_its_eco/` |
+| `make counter-saturate` | The saturation test on the release 1.1 RTL, its netlist and the patched netlist |
+| `make counter-paths` | Worst setup and hold into each counter's registers in every mode and corner (`RUN=fujairah_its_eco` for release 1.1) |
+| `make hold-eco-forced` | The routed hold repair on the release 1.1 layout with its margin raised to 8 ps, as a test of its repair and routing |
+| `make handoff` | The hand-off views in `build/RUN/handoff/`, each read back by the tool that consumes it (`RUN=fujairah_its_eco` for release 1.1) |
 | `make clock-structure` | Levels, buffers, trunk, insertion and skew of each clock tree at SS and FF, and a picture of the core_clk tree |
 | `make timing-summary` | Worst setup and hold, TNS, violating endpoints and the worst paths of every mode and corner, read from a finished sign-off run |
 | `make ir-modes` | Power and static IR drop of all-hit, concurrent BIST, scan shift and capture, each from its own activity |
@@ -115,7 +143,7 @@ Other targets:
 | `make ir` | Static IR estimate from the placed design |
 | `make model` | The protocol models (outside CI) |
 | `make reset-x`, `make scan-shift`, `make netlist-bist` | The project's own simulation checks on the RTL and netlists |
-| `make check-cases`, `make check-sims-fail`, `make check-clock-case`, `make check-scan-wire-case`, `make check-scan-wire-fail`, `make check-power-fail`, `make check-ir-modes-fail`, `make check-clock-structure-fail`, `make check-timing-summary-fail`, `make check-handoff-fail` | The project's checks run on inputs that break their rules; each must fail |
+| `make check-cases`, `make check-sims-fail`, `make check-clock-case`, `make check-scan-wire-case`, `make check-scan-wire-fail`, `make check-power-fail`, `make check-ir-modes-fail`, `make check-clock-structure-fail`, `make check-timing-summary-fail`, `make check-handoff-fail`, `make check-counter-saturate-fail` | The project's checks run on inputs that break their rules; each must fail |
 
 Build output goes to `build/`, which may be a link to a larger disk.
 
