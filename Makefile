@@ -14,17 +14,34 @@ START := build/$(DESIGN)
 ECO_RUN := $(DESIGN)_eco
 ECO_RESULTS := build/$(ECO_RUN)
 ECO_SOURCES := $(patsubst rtl/%,$(ECO_RESULTS)/source/%,$(RTL_SOURCES))
+# The speed grade 8800 is release 1.1's RTL and layout, repaired for the
+# grade's clocks with settings and constraints that only its run reads
+GRADE_RUN := $(DESIGN)_8800
+GRADE_RESULTS := build/$(GRADE_RUN)
+MODES := func shift capture bist
 ifeq ($(RUN),$(ECO_RUN))
 SOURCES ?= $(ECO_SOURCES)
 ROUTED := 14_hold_eco
 FLOORPLAN := $(START)/2_floorplan
+export GRADE_SETTINGS :=
+else ifeq ($(RUN),$(GRADE_RUN))
+SOURCES ?= $(ECO_SOURCES)
+ROUTED := 16_hold_grade
+FLOORPLAN := $(START)/2_floorplan
+export GRADE_SETTINGS := flow/grade_8800.tcl
+SDC_DIR := constraints/8800
 else
 SOURCES ?= $(RTL_SOURCES)
 ROUTED := 11_hold_eco
 FLOORPLAN := $(RESULTS)/2_floorplan
+export GRADE_SETTINGS :=
 endif
-MODES := func shift capture bist
-SDC_FILES := $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/base.sdc
+# The mode constraints of the run. The layout scripts read the grade's
+# settings from GRADE_SETTINGS, which the release builds clear for their own sub-makes.
+SDC_DIR ?= constraints
+SDC_FILES := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc) constraints/base.sdc \
+  $(if $(filter $(GRADE_RUN),$(RUN)),$(SDC_DIR)/period.sdc $(SDC_DIR)/crossings.sdc constraints/shift.sdc)
+GRADE_INPUTS := flow/grade.tcl $(GRADE_SETTINGS)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
@@ -108,7 +125,7 @@ endef
 
 # Hold repair on the routed layout, from its wires extracted in a session before
 $(RESULTS)/11_hold_eco.inputs: $(RESULTS)/10_route_detail.odb flow/extract.tcl flow/hold_eco.tcl $(EDIT_SCRIPTS) \
-  flow/settings.tcl $(SDC_FILES) FORCE
+  flow/settings.tcl $(GRADE_INPUTS) $(SDC_FILES) FORCE
 	$(inputs)
 $(RESULTS)/11_hold_eco.odb: $(RESULTS)/11_hold_eco.inputs
 	@echo "layout: 11_hold_eco"
@@ -133,7 +150,7 @@ final: $(RESULTS)/final.gds
 # Final views, extracted timing and the GDS, merged with the cells' layout
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 $(RESULTS)/12_final.inputs: $(RESULTS)/$(ROUTED).odb flow/final.tcl flow/gds_merge.py flow/settings.tcl \
-  $(SDC_FILES) FORCE
+  $(GRADE_INPUTS) $(SDC_FILES) FORCE
 	$(inputs)
 $(RESULTS)/final.gds: $(RESULTS)/12_final.inputs
 	@echo "layout: 12_final"
@@ -198,14 +215,16 @@ check-clock-case: $(RESULTS)/8_cts.odb
 # The whole sign-off of the current release, from a clean checkout to GDS,
 # then the project's own checks. Release 1.1 builds the release 1.0 layout,
 # patches it and signs off the patched layout; SIGNOFF_RUN=$(DESIGN) signs
-# off release 1.0 alone.
+# off release 1.0 alone, and SIGNOFF_RUN=$(GRADE_RUN) the speed grade 8800,
+# which builds release 1.1 first.
 SIGNOFF_RUN ?= $(ECO_RUN)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_RUN).toml
 SIGNOFF_OUT ?= build/signoff-full
 # --record writes the run's figures to runs/signoff.csv; --release then compares a run with them
 SIGNOFF_ARGS ?=
 LAYOUT_CHECKS := clock-report-final clock-structure floorplan-final slvt-final scan-wire workload-power ir-modes reset-x \
-  scan-shift netlist-bist handoff $(if $(filter $(ECO_RUN),$(SIGNOFF_RUN)),check-start counter-saturate)
+  scan-shift netlist-bist handoff $(if $(filter $(ECO_RUN),$(SIGNOFF_RUN)),check-start counter-saturate) \
+  $(if $(filter $(GRADE_RUN),$(SIGNOFF_RUN)),check-start check-release-1-1 counter-saturate)
 PROJECT_CHECKS := $(LAYOUT_CHECKS) timing-summary
 
 # Run one project check into its log and note the result: $(call project_check,CHECK)
@@ -219,8 +238,9 @@ endef
 # The checks of the layout run beside the sign-off command, and the timing
 # summary reads its reports after it
 signoff:
-	rm -rf $(START) $(ECO_RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
-	$(MAKE) RUN=$(SIGNOFF_RUN) final synth $(if $(filter $(ECO_RUN),$(SIGNOFF_RUN)),$(ECO_RESULTS)/design.json)
+	rm -rf $(START) $(ECO_RESULTS) $(GRADE_RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
+	$(MAKE) RUN=$(SIGNOFF_RUN) final $(if $(filter $(GRADE_RUN),$(SIGNOFF_RUN)),$(GRADE_RESULTS)/design.json,synth) \
+	  $(if $(filter $(ECO_RUN),$(SIGNOFF_RUN)),$(ECO_RESULTS)/design.json)
 	@mkdir -p $(SIGNOFF_OUT)-checks; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
 	  $(foreach check,$(LAYOUT_CHECKS),$(call project_check,$(check));) \
@@ -355,4 +375,4 @@ picture:
 	@echo "picture: doc/layout.png from $(LAST_DEF)"
 
 # Clock structure, timing summary, power and IR drop of every mode, and the hand-off views
-include flow/clock.mk flow/power.mk flow/handoff.mk flow/eco.mk
+include flow/clock.mk flow/power.mk flow/handoff.mk flow/eco.mk flow/grade.mk

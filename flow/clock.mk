@@ -11,7 +11,7 @@ define clock_structure
 endef
 
 # Time each corner in a session of its own; the slow one writes the report
-$(RESULTS)/clock_structure_ff.figures: $(FINAL_VIEWS) flow/clock_structure.tcl flow/settings.tcl constraints/func.sdc
+$(RESULTS)/clock_structure_ff.figures: $(FINAL_VIEWS) flow/clock_structure.tcl flow/settings.tcl $(GRADE_INPUTS) $(SDC_DIR)/func.sdc
 	$(call clock_structure,ff,$(RESULTS)/clock_structure_ff.log,SPEF=$(RESULTS)/final.spef) \
 	  || (tail -5 $(RESULTS)/clock_structure_ff.log; exit 1)
 	@grep '^clock_structure:' $(RESULTS)/clock_structure_ff.log

@@ -1,6 +1,7 @@
 # Fujairah-ITS clock tree report
 
 source flow/settings.tcl
+source flow/grade.tcl
 set results $::env(RESULTS)
 set stage $::env(STAGE)
 
@@ -14,7 +15,7 @@ foreach lib $fast_liberty_files {
 }
 read_db $results/$stage.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $flow_sdc
 define_scene ss -liberty $liberty_files
 define_scene fast -liberty $fast_liberty_files
 set_propagated_clock [all_clocks]

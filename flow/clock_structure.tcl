@@ -1,6 +1,7 @@
 # Fujairah-ITS clock structure
 
 source flow/settings.tcl
+source flow/grade.tcl
 set results $::env(RESULTS)
 set output_folder [expr {[info exists ::env(OUTPUT)] && $::env(OUTPUT) ne "" ? $::env(OUTPUT) : $results}]
 set corner $::env(CORNER)
@@ -33,8 +34,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
-if {[catch {read_sdc constraints/func.sdc} message]} {
-  fail "constraints/func.sdc does not read: $message"
+if {[catch {read_sdc $flow_sdc} message]} {
+  fail "$flow_sdc does not read: $message"
 }
 set_propagated_clock [all_clocks]
 
@@ -324,7 +325,7 @@ line "Fujairah-ITS clock structure"
 line
 line "Layout:      $database"
 line "Parasitics:  $spef"
-line "Constraints: constraints/func.sdc, clocks propagated"
+line "Constraints: $flow_sdc, clocks propagated"
 line "Corners:     SS and FF, each timed in a session of its own"
 line
 line "A stage is a buffer, inverter or clock gate. Its level counts the stages from the clock port down"

@@ -42,7 +42,7 @@ $(ECO_RESULTS)/13_eco.odb: $(ECO_RESULTS)/13_eco.inputs
 # Extract the patched layout, swap the cells of any failing setup path to
 # SLVT in place, and repair hold where it falls short, as on release 1.0
 $(ECO_RESULTS)/14_hold_eco.inputs: $(ECO_RESULTS)/13_eco.odb flow/extract.tcl flow/setup_swap.tcl flow/hold_eco.tcl \
-  $(EDIT_SCRIPTS) flow/settings.tcl $(SDC_FILES) FORCE
+  $(EDIT_SCRIPTS) flow/settings.tcl $(GRADE_INPUTS) $(SDC_FILES) FORCE
 	$(inputs)
 $(ECO_RESULTS)/14_hold_eco.odb: $(ECO_RESULTS)/14_hold_eco.inputs
 	@echo "layout: 14_hold_eco"
@@ -82,7 +82,7 @@ counter-saturate:
 	$(PYTHON) tests/counter_saturate.py --simulator '$(SIMULATOR)' --rtl $(ECO_RESULTS)/rtl --work $(SIM_WORK)/counter_saturate_rtl
 	$(PYTHON) tests/counter_saturate.py --simulator '$(SIMULATOR)' --netlist $(ECO_RESULTS)/1_synth.v \
 	  --work $(SIM_WORK)/counter_saturate_synth
-	$(PYTHON) tests/counter_saturate.py --simulator '$(SIMULATOR)' --netlist $(ECO_RESULTS)/final.v \
+	$(PYTHON) tests/counter_saturate.py --simulator '$(SIMULATOR)' --netlist $(RESULTS)/final.v \
 	  --work $(SIM_WORK)/counter_saturate_final
 
 # The same on the release 1.1 RTL alone, before synthesis

@@ -1,6 +1,7 @@
 # Fujairah-ITS final views
 
 source flow/settings.tcl
+source flow/grade.tcl
 set results $::env(RESULTS)
 
 foreach lib $liberty_files {
@@ -34,7 +35,7 @@ write_spef $results/final.spef
 # extracted tree.
 set ::clock_tree_built 1
 foreach mode $cts_modes {
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $mode_sdc_dir/$mode.sdc
 }
 foreach mode $cts_modes {
   define_scene ${mode}_ss -mode $mode -liberty $liberty_files
@@ -42,7 +43,7 @@ foreach mode $cts_modes {
 }
 read_spef $results/final.spef
 foreach mode $cts_modes {
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $mode_sdc_dir/$mode.sdc
   set_mode $mode
   set_propagated_clock [all_clocks]
 }

@@ -1,6 +1,7 @@
 # Fujairah-ITS hold repair on the routed layout
 
 source flow/settings.tcl
+source flow/grade.tcl
 source flow/incremental_route.tcl
 set results $::env(RESULTS)
 
@@ -31,7 +32,7 @@ set block [ord::get_db_block]
 # Time every mode at both corners on the wires extracted from the routed stage
 set ::clock_tree_built 1
 foreach mode $cts_modes {
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $mode_sdc_dir/$mode.sdc
 }
 foreach mode $cts_modes {
   define_scene ${mode}_ss -mode $mode -liberty $liberty_files
@@ -39,7 +40,7 @@ foreach mode $cts_modes {
 }
 read_spef $results/$from.spef
 foreach mode $cts_modes {
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $mode_sdc_dir/$mode.sdc
   set_mode $mode
   set_propagated_clock [all_clocks]
 }

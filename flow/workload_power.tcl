@@ -1,6 +1,7 @@
 # Workload power from the simulator's activity
 
 source flow/settings.tcl
+source flow/grade.tcl
 
 # Take the database, parasitics, dump and window from tests/workload_power.py
 foreach name {POWER_DB POWER_SPEF POWER_TREE POWER_VCD POWER_SCOPE POWER_BEGIN POWER_END POWER_OUT} {
