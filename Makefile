@@ -224,7 +224,7 @@ SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_ARGS ?=
 LAYOUT_CHECKS := clock-report-final clock-structure floorplan-final slvt-final scan-wire workload-power ir-modes reset-x \
   scan-shift netlist-bist handoff $(if $(filter $(ECO_RUN),$(SIGNOFF_RUN)),check-start counter-saturate) \
-  $(if $(filter $(GRADE_RUN),$(SIGNOFF_RUN)),check-start check-release-1-1 counter-saturate)
+  $(if $(filter $(GRADE_RUN),$(SIGNOFF_RUN)),check-start check-release-1-1 counter-saturate pin-order-1-1)
 PROJECT_CHECKS := $(LAYOUT_CHECKS) timing-summary
 
 # Run one project check into its log and note the result: $(call project_check,CHECK)

@@ -1,6 +1,6 @@
 # Speed grade 8800: release 1.1's layout repaired for 1.1 GHz
 
-.PHONY: grade check-release-1-1 path-survey
+.PHONY: grade check-release-1-1 path-survey pin-order-1-1
 
 # Release 1.1's final DEF, held to its release run
 check-release-1-1:
@@ -77,3 +77,14 @@ path-survey:
 	RESULTS=$(SURVEY_RESULTS) STAGE=final SDC_DIR=$(SURVEY_SDC) SURVEY_OUT=$(SURVEY_OUT)/$(notdir $(SURVEY_RESULTS))_$(subst /,_,$(SURVEY_SDC)).rpt \
 	  $(call layout,$(THREADS),flow/path_survey.tcl) > $(SURVEY_OUT)/$(notdir $(SURVEY_RESULTS))_$(subst /,_,$(SURVEY_SDC)).log 2>&1 \
 	  || (tail -20 $(SURVEY_OUT)/$(notdir $(SURVEY_RESULTS))_$(subst /,_,$(SURVEY_SDC)).log; exit 1)
+
+# The grade's pin order for both neighbours against release 1.1's, each
+# written from its final DEF
+PIN_ORDER_1_1 := $(GRADE_RESULTS)/pin_order_1_1
+pin-order-1-1: $(HANDOFF)/pins_root_complex.csv $(HANDOFF)/pins_mesh_stop.csv
+	@mkdir -p $(PIN_ORDER_1_1)
+	$(PYTHON) flow/pin_order.py --def $(ECO_RESULTS)/final.def --north $(PIN_ORDER_1_1)/pins_root_complex.csv \
+	  --south $(PIN_ORDER_1_1)/pins_mesh_stop.csv
+	diff $(PIN_ORDER_1_1)/pins_root_complex.csv $(HANDOFF)/pins_root_complex.csv
+	diff $(PIN_ORDER_1_1)/pins_mesh_stop.csv $(HANDOFF)/pins_mesh_stop.csv
+	@echo "pin-order-1-1: $$(($$(wc -l < $(HANDOFF)/pins_root_complex.csv) + $$(wc -l < $(HANDOFF)/pins_mesh_stop.csv))) lines, equal to release 1.1's for both neighbours"

@@ -13,11 +13,14 @@ set flow_sdc $mode_sdc_dir/func.sdc
 set vt_swap_margin 10
 set vt_swap_rounds 12
 
-# What Vt cannot close is sized, with the other cells locked, and the nets of
-# the sized cells are routed again. Port paths time alike in both timers
-# (+43.5 ps here against +43.1 ps at sign-off in capture on release 1.1), so
-# the sizing margin is smaller.
+# What Vt cannot close is repaired on its paths alone, by sizing and
+# buffering with SLVT allowed, and the nets of every changed cell are routed
+# again. Port paths time alike in both timers (+43.5 ps here against +43.1 ps
+# at sign-off in capture on release 1.1), so this margin is smaller. The
+# repair's price of area is raised, since the few cells it sizes cost little.
 set size_margin 5
+set repair_allowed_cells *_ASAP7_75t_SL
+set repair_area_per_period 30
 
 # Hold repair on the routed layout keeps release 1.1's margin and cells.
 # SLVT stays barred there, since a hold buffer should be slow.

@@ -130,8 +130,9 @@ dict for {name master} $swapped {
 }
 close $file
 
-# Size what the Vt ladder cannot close, with every other cell locked where it
-# stands, and route the nets of the sized cells again
+# Repair what the Vt ladder cannot close, on those paths alone and with the
+# clock tree left as it is. Legalization moves only cells that the repair
+# made overlap. Route the nets of every changed cell again.
 set worst [worst_setup_ss]
 puts [format "grade_setup: worst setup at SS %.1f ps after the swap, sizing margin %.1f ps" $worst $size_margin]
 if {$worst >= $size_margin} {
@@ -145,28 +146,35 @@ remove_fillers
 global_route -start_incremental
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-set locked [lock_placed_cells $block]
-repair_timing -setup -sequence size -setup_margin $size_margin -skip_last_gasp
+unset_dont_use $repair_allowed_cells
+set_opt_config -area_per_period $repair_area_per_period
+repair_timing -setup -setup_margin $size_margin -skip_last_gasp
+set_dont_use $dont_use_cells
 detailed_placement
-unlock_cells $locked
 slack_lines sized
 
-# Nets of the sized and added cells
+# Nets of the sized, moved and added cells
 set sized 0
+set moved 0
 set added 0
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq $now} {
     continue
   }
-  if {[dict exists $masters $name]} {
-    incr sized
-    puts "grade_setup: sized $name [dict get $masters $name] -> [[$inst getMaster] getName]"
-  } else {
+  if {![dict exists $masters $name]} {
     incr added
+    puts "grade_setup: added $name [lindex $now 0]"
+  } elseif {[lindex [dict get $masters $name] 0] ne [lindex $now 0]} {
+    incr sized
+    puts "grade_setup: sized $name [lindex [dict get $masters $name] 0] -> [lindex $now 0]"
+  } else {
+    incr moved
+    puts "grade_setup: moved $name"
   }
   foreach pin [$inst getITerms] {
     if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
@@ -174,7 +182,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "grade_setup: $sized cells sized, $added cells added"
+puts "grade_setup: $sized cells sized, $moved moved, $added added"
+
+# The repair also takes up the wires of nets whose changes it tried and took
+# back: route every signal net that has pins to join and no wire
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getName] in $touched} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend touched [$net getName]
+    incr unwired
+  }
+}
+puts "grade_setup: $unwired more nets without wires after the repair"
 set restore [route_touched_nets $block $touched $results/${to}_drc.rpt grade_setup]
 
 # Fill again

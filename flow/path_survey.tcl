@@ -123,18 +123,9 @@ foreach scene [sta::scenes] {
   }
 }
 
-# The worst setup paths at SS, one for each endpoint over the modes at speed
-line ""
-line "Worst $worst_count setup paths at SS, one for each endpoint"
-set seen {}
-set shown 0
-foreach entry [lsort -real -index 0 $worst_paths] {
-  lassign $entry slack scene_name path
+# One path described cell by cell
+proc describe {number slack scene_name path} {
   set endpoint [get_full_name [get_property $path endpoint]]
-  if {[dict exists $seen $endpoint]} {
-    continue
-  }
-  dict set seen $endpoint 1
   set cells [path_cells $path]
   set logic {}
   set flavours {}
@@ -150,14 +141,60 @@ foreach entry [lsort -real -index 0 $worst_paths] {
   set start [get_property $path startpoint]
   set first [expr {[get_property $start is_port] ? [get_full_name $start] : [lindex $cells 0]}]
   set last [lindex $cells end]
-  incr shown
-  line [format "%2d %8.1f %-10s %s" $shown $slack $scene_name [path_class $path]]
+  line [format "%2s %8.1f %-10s %s" $number $slack $scene_name [path_class $path]]
   line "   from [get_full_name $start] at [expr {[get_property $start is_port] ? {port} : [cell_location $first]}]"
   line "   to   $endpoint at [expr {[get_property [get_property $path endpoint] is_port] ? {port} : [cell_location $last]}]"
   line "   depth [llength $logic] cells, Vt [join [lmap {vt count} $flavours {string cat $vt= $count}] { }]"
   line "   cells [join $logic { }]"
+}
+
+# The worst setup paths at SS, one for each endpoint over the modes at speed
+line ""
+line "Worst $worst_count setup paths at SS, one for each endpoint"
+set seen {}
+set shown 0
+foreach entry [lsort -real -index 0 $worst_paths] {
+  lassign $entry slack scene_name path
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {[dict exists $seen $endpoint]} {
+    continue
+  }
+  dict set seen $endpoint 1
+  incr shown
+  describe $shown $slack $scene_name $path
   if {$shown >= $worst_count} {
     break
+  }
+}
+
+# The worst setup path of each kind of end at SS in each mode at speed,
+# failing or not: from the input ports, to the output ports, into the macros
+# and out of them
+set macros [get_cells -filter "ref_name =~ fakeram*"]
+set kinds [list \
+  inputs [list -from [all_inputs -no_clocks]] \
+  outputs [list -to [all_outputs]] \
+  "into macros" [list -to [get_pins -of_objects $macros -filter "direction == input"]] \
+  "out of macros" [list -from $macros]]
+line ""
+line "Worst setup path at SS of each kind"
+foreach scene [sta::scenes] {
+  set scene_name [$scene name]
+  if {![string match *_ss $scene_name] || [string match shift* $scene_name]} {
+    continue
+  }
+  foreach {kind filter} $kinds {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay max -scene $scene_name {*}$filter -group_path_count 1] {
+      if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+        set path $candidate
+      }
+    }
+    if {$path eq ""} {
+      error "path_survey: no path $kind in $scene_name"
+    }
+    line "$scene_name, $kind:"
+    describe - [get_property $path slack] $scene_name $path
   }
 }
 close $report
