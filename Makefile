@@ -30,6 +30,8 @@ ROUTED := 16_hold_grade
 FLOORPLAN := $(START)/2_floorplan
 export GRADE_SETTINGS := flow/grade_8800.tcl
 SDC_DIR := constraints/8800
+GRADE_CONFIG := signoff/grade_8800.toml
+LIMITS_FILE := signoff/fujairah_its_8800.limits.toml
 else
 SOURCES ?= $(RTL_SOURCES)
 ROUTED := 11_hold_eco
@@ -39,6 +41,10 @@ endif
 # The mode constraints of the run. The layout scripts read the grade's
 # settings from GRADE_SETTINGS, which the release builds clear for their own sub-makes.
 SDC_DIR ?= constraints
+GRADE_CONFIG ?= signoff/grade_8000.toml
+LIMITS_FILE ?= signoff/fujairah_its.limits.toml
+# The core clock period of the runs at speed, in ns, from the run's constraints
+CORE_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "core_clk_period" && $$3 ~ /^[0-9]+$$/ {print $$3 / 1000; exit}' $(SDC_DIR)/$(if $(filter constraints,$(SDC_DIR)),func,period).sdc)
 SDC_FILES := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc) constraints/base.sdc \
   $(if $(filter $(GRADE_RUN),$(RUN)),$(SDC_DIR)/period.sdc $(SDC_DIR)/crossings.sdc constraints/shift.sdc)
 GRADE_INPUTS := flow/grade.tcl $(GRADE_SETTINGS)
@@ -324,7 +330,8 @@ scan-shift:
 	$(PYTHON) tests/scan_shift.py --simulator '$(SIMULATOR)' --netlist $(SIM_NETLIST) --work $(SIM_WORK)/scan_shift
 
 netlist-bist:
-	$(PYTHON) tests/netlist_bist.py --simulator '$(SIMULATOR)' --netlist $(SIM_NETLIST) --work $(SIM_WORK)/netlist_bist
+	$(PYTHON) tests/netlist_bist.py --simulator '$(SIMULATOR)' --netlist $(SIM_NETLIST) --work $(SIM_WORK)/netlist_bist \
+	  --period-ns $(CORE_PERIOD_NS)
 
 # Power of the all-hit workload and of memory BIST from the netlist's activity, to choose the
 # IR workload: on the final layout with its parasitics, or on the placed one before final exists
@@ -332,15 +339,17 @@ POWER_STAGE ?= $(if $(wildcard $(RESULTS)/final.odb),final,7_place_detail)
 POWER_WORK ?= $(SIM_WORK)/workload_power
 POWER_INPUTS = --simulator '$(SIMULATOR)' --layout '$(call layout,$(THREADS),{script})' \
   --netlist $(RESULTS)/$(POWER_STAGE).v --db $(RESULTS)/$(POWER_STAGE).odb \
-  $(if $(filter final,$(POWER_STAGE)),--spef $(RESULTS)/final.spef)
+  $(if $(filter final,$(POWER_STAGE)),--spef $(RESULTS)/final.spef) --config $(GRADE_CONFIG)
 
 workload-power:
-	$(PYTHON) tests/workload_power.py $(POWER_INPUTS) --work $(POWER_WORK)
+	$(PYTHON) tests/workload_power.py $(POWER_INPUTS) --period-ns $(CORE_PERIOD_NS) --work $(POWER_WORK)
 
 # The power check on an activity run that stops halfway through the BIST window, where it must fail
 check-power-fail:
-	$(PYTHON) tests/workload_power.py $(POWER_INPUTS) --work $(POWER_WORK)_bad --workloads bist \
+	$(PYTHON) tests/workload_power.py $(POWER_INPUTS) --period-ns $(CORE_PERIOD_NS) --work $(POWER_WORK)_bad --workloads bist \
 	  --sim-source tests/cases/workload_power_truncated.sv --must-fail 'activity of bist ends at .* before the window'
+	$(PYTHON) tests/workload_power.py $(POWER_INPUTS) --period-ns 0.909 --work $(POWER_WORK)_period --workloads bist \
+	  --must-fail 'core_clk simulated at 910 ps'
 
 # Each check on its bad input, where it must fail with the failure named
 check-sims-fail:
@@ -353,8 +362,10 @@ check-sims-fail:
 	$(PYTHON) tests/scan_shift.py --simulator '$(SIMULATOR)' --work $(SIM_WORK)/bad_scan_lockup \
 	  --netlist $(SIM_NETLIST) --edit tests/cases/scan_lockups_bypassed.edit --must-fail 'SCAN FAIL chain [0-9]+: '
 	$(PYTHON) tests/netlist_bist.py --simulator '$(SIMULATOR)' --work $(SIM_WORK)/bad_netlist_bist \
-	  --netlist $(SIM_NETLIST) --edit tests/cases/netlist_bist_fail_bit_stuck.edit \
+	  --netlist $(SIM_NETLIST) --edit tests/cases/netlist_bist_fail_bit_stuck.edit --period-ns $(CORE_PERIOD_NS) \
 	  --must-fail 'BIST status .*expected fail bits 00001000000'
+	$(PYTHON) tests/netlist_bist.py --simulator '$(SIMULATOR)' --work $(SIM_WORK)/bad_netlist_bist_period \
+	  --netlist $(SIM_NETLIST) --period-ns 0.909 --must-fail 'core_clk simulated at 910 ps'
 	@echo "check-sims-fail: every check failed on its bad input"
 
 # Protocol models, outside CI

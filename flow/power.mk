@@ -5,23 +5,27 @@
 IR_MODES ?= workload bist shift capture
 IR_WORK ?= $(SIM_WORK)/ir_modes
 IR_INPUTS = --simulator '$(SIMULATOR)' --layout '$(call layout,$(THREADS),{script})' \
-  --netlist $(RESULTS)/final.v --db $(RESULTS)/final.odb --spef $(RESULTS)/final.spef
+  --netlist $(RESULTS)/final.v --db $(RESULTS)/final.odb --spef $(RESULTS)/final.spef \
+  --config $(GRADE_CONFIG) --limits $(LIMITS_FILE)
 
 .PHONY: ir-modes check-ir-modes-fail
 
 ir-modes:
-	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --modes '$(IR_MODES)' --work $(IR_WORK) --reports $(RESULTS)
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes '$(IR_MODES)' --work $(IR_WORK) \
+	  --reports $(RESULTS)
 
 # The check on each bad input, where it must fail with the failure named
 check-ir-modes-fail:
-	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --modes bist --work $(IR_WORK)_truncated \
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes bist --work $(IR_WORK)_truncated \
 	  --sim-source tests/cases/workload_power_truncated.sv --must-fail 'activity of bist ends at .* before the window'
-	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --modes bist --work $(IR_WORK)_dump_off \
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes bist --work $(IR_WORK)_dump_off \
 	  --sim-source tests/cases/ir_modes_dump_off.sv --must-fail '^bist: no activity in the window'
-	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --modes capture --work $(IR_WORK)_renamed \
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes capture --work $(IR_WORK)_renamed \
 	  --layout-edit tests/cases/ir_modes_renamed_nets.tcl --must-fail 'pins annotated from the activity .* under 95 %'
 	$(PYTHON) tests/ir_modes.py --work $(IR_WORK)_unparsed --parse-report tests/cases/ir_report_unparsed.rpt \
 	  --must-fail 'the IR report has no Worstcase IR drop'
-	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --modes bist --work $(IR_WORK)_weak_grid \
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes bist --work $(IR_WORK)_weak_grid \
 	  --layout-edit tests/cases/ir_modes_weak_grid.tcl --must-fail '^bist: drop above'
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns 0.909 --modes bist --work $(IR_WORK)_period \
+	  --must-fail 'core_clk simulated at 910 ps'
 	@echo "check-ir-modes-fail: every check failed on its bad input"

@@ -17,29 +17,31 @@ from simulation import CheckError, ROOT, say
 
 CHECK = "ir-modes"
 SCRIPT = "flow/ir_modes.tcl"
-SIGNOFF_CONFIG = ROOT / "signoff/fujairah_its.common.toml"
-LIMITS = ROOT / "signoff/fujairah_its.limits.toml"
 SCAN_BENCH = ROOT / "tests/cases/scan_power_tb.sv"
 MACRO_COUNTS = {"fakeram_256x64": 8, "fakeram7_128x64": 2, "fakeram7_64x256": 1}
 MIN_ANNOTATED_PCT = 95.0
 CORNERS = ("tt", "ss")
 RAILS = ("VDD", "VSS")
 
-# Each mode: its bench, run and clock period, where its window comes from, and whether the limit applies.
-# The BIST window is found in the activity, inside the march that the monitor reports.
+SHIFT_PERIOD_NS = 5.0
+
+# Each mode: its bench and run, the sign-off mode whose constraints it takes, where its window comes from,
+# and whether the limit applies. The at-speed modes run at --period-ns, the shift at 5 ns.
+# The BIST window is found in the activity, inside the march that the monitor reports. The workload's
+# figures are printed in whole ns, so its bounds are moved to the nearest falling edges of core_clk.
 MODES = {
-    "workload": {"bench": "its_tb", "plusargs": ["+test=workload", "+period_ns=1.0"], "period_ns": 1.0,
-                 "sdc": "constraints/func.sdc", "window": ("window_start_ns", "window_end_ns"), "limit": True,
+    "workload": {"bench": "its_tb", "plusargs": ["+test=workload"], "at_speed": True, "signoff_mode": "func",
+                 "window": ("window_start_ns", "window_end_ns"), "whole_ns": True, "limit": True,
                  "what": "sustained all-hit traffic over the bench's measured window"},
-    "bist": {"bench": "its_tb", "plusargs": ["+test=bist", "+period_ns=1.0"], "period_ns": 1.0,
-             "sdc": "constraints/bist.sdc", "window": ("bist_march_start_ns", "bist_march_end_ns"), "limit": True,
+    "bist": {"bench": "its_tb", "plusargs": ["+test=bist"], "at_speed": True, "signoff_mode": "bist",
+             "window": ("bist_march_start_ns", "bist_march_end_ns"), "limit": True,
              "what": "March C- on all eleven macros, judged over the runs in which every macro is accessed in every cycle"},
-    "shift": {"bench": "scan_power_tb", "plusargs": ["+mode=shift"], "period_ns": 5.0,
-              "sdc": "constraints/shift.sdc", "window": ("shift_start_ns", "shift_end_ns"), "limit": False,
+    "shift": {"bench": "scan_power_tb", "plusargs": ["+mode=shift"], "at_speed": False, "signoff_mode": "shift",
+              "window": ("shift_start_ns", "shift_end_ns"), "limit": False,
               "what": "random data shifted through all 16 chains at 200 MHz, scan_mode 1 and scan_en 1"},
-    "capture": {"bench": "scan_power_tb", "plusargs": ["+mode=capture"], "period_ns": 1.0,
-                "sdc": "constraints/capture.sdc", "window": ("capture_start_ns", "capture_end_ns"), "limit": False,
-                "what": "launch and capture at 1 GHz with scan_en 0, from chains loaded with random data"},
+    "capture": {"bench": "scan_power_tb", "plusargs": ["+mode=capture"], "at_speed": True, "signoff_mode": "capture",
+                "window": ("capture_start_ns", "capture_end_ns"), "limit": False,
+                "what": "launch and capture at {frequency} with scan_en 0, from chains loaded with random data"},
 }
 
 parser = argparse.ArgumentParser()
@@ -50,6 +52,12 @@ parser.add_argument("--db", type=Path, help="the layout database of the same net
 parser.add_argument("--spef", type=Path, help="extracted parasitics of the database")
 parser.add_argument("--chains", type=Path, help="chain description; default scan_chains.txt beside the netlist")
 parser.add_argument("--vsrc", type=Path, help="folder of ir_sources_VDD.vsrc and ir_sources_VSS.vsrc; default the netlist's")
+parser.add_argument("--config", type=Path, default=ROOT / "signoff/grade_8000.toml",
+                    help="sign-off settings whose [power] table and modes the check reads")
+parser.add_argument("--limits", type=Path, default=ROOT / "signoff/fujairah_its.limits.toml",
+                    help="sign-off limits that give ir_drop_pct")
+parser.add_argument("--period-ns", type=float, default=1.0,
+                    help="core clock period of the workload, BIST and capture runs; the shift runs at 5 ns")
 parser.add_argument("--work", type=Path, default=ROOT / "build/simchecks/ir_modes")
 parser.add_argument("--reports", type=Path, help="folder of ir_modes.rpt and one report a mode; default the work folder")
 parser.add_argument("--modes", default=" ".join(MODES), help="modes to run, of: " + " ".join(MODES))
@@ -74,16 +82,55 @@ def fail(text):
 # Inputs
 
 def read_configuration():
+    """Macro power, the IR workload and each mode's constraints from the sign-off settings, and the drop limit."""
+    config, limits = simulation.shown(arguments.config), simulation.shown(arguments.limits)
     try:
-        power = tomllib.loads(SIGNOFF_CONFIG.read_text())["power"]
+        settings = tomllib.loads(arguments.config.read_text())
+        power = settings["power"]
         table = power["macro_mw"]
-        limit = float(tomllib.loads(LIMITS.read_text())["limits"]["ir_drop_pct"])
+    except (OSError, tomllib.TOMLDecodeError, KeyError) as error:
+        raise CheckError(f"cannot read [power] macro_mw of {config}: {error}")
+    try:
+        limit = float(tomllib.loads(arguments.limits.read_text())["limits"]["ir_drop_pct"])
     except (OSError, tomllib.TOMLDecodeError, KeyError, ValueError) as error:
-        raise CheckError(f"cannot read [power] macro_mw or ir_drop_pct: {error}")
+        raise CheckError(f"cannot read ir_drop_pct of {limits}: {error}")
     missing = [master for master in MACRO_COUNTS if master not in table]
     if missing:
-        raise CheckError(f"{SIGNOFF_CONFIG.name} gives no macro_mw for {', '.join(missing)}")
-    return {master: float(table[master]) for master in MACRO_COUNTS}, limit, power.get("workload", "")
+        raise CheckError(f"{config} gives no macro_mw for {', '.join(missing)}")
+    constraints = {mode.get("name"): mode.get("sdc") for mode in settings.get("mode", [])}
+    return ({master: float(table[master]) for master in MACRO_COUNTS}, limit, power.get("workload", ""),
+            constraints)
+
+
+def mode_constraints(constraints, names):
+    """The one constraint file of each mode's sign-off mode."""
+    config = simulation.shown(arguments.config)
+    files = {}
+    for name in names:
+        mode = MODES[name]["signoff_mode"]
+        sdc = constraints.get(mode)
+        if not isinstance(sdc, list) or len(sdc) != 1:
+            raise CheckError(f"{config} gives mode {mode} constraints {sdc}, not one file")
+        if not (ROOT / sdc[0]).is_file():
+            raise CheckError(f"constraints {sdc[0]} of mode {mode} in {config} are missing")
+        files[name] = sdc[0]
+    return files
+
+
+def requested_period(spec):
+    return arguments.period_ns if spec["at_speed"] else SHIFT_PERIOD_NS
+
+
+def run_plusargs(spec):
+    """The mode's plusargs with the core clock period of its bench."""
+    if not spec["at_speed"]:
+        return list(spec["plusargs"])
+    name = "period_ns" if spec["bench"] == "its_tb" else "capture_period_ns"
+    return spec["plusargs"] + [f"+{name}={arguments.period_ns}"]
+
+
+def description(spec):
+    return spec["what"].format(frequency=f"{1 / arguments.period_ns:.4g} GHz")
 
 
 def read_sources(folder):
@@ -299,13 +346,25 @@ def bench_verdict(spec, status, output):
 
 
 def activity_run(name, spec, files, vcd):
-    """Run the bench for its window, then again with the nets dumped over the window and a cycle either side."""
+    """Run the bench for its window, then again with the nets dumped over the window and a cycle either side.
+
+    The main bench's core_clk is timed over the bench run, and a period other than
+    the one asked for fails the mode before the dump is made.
+    """
     top = spec["bench"]
-    period = spec["period_ns"]
+    period = requested_period(spec)
+    plusargs = run_plusargs(spec)
     status, output = simulation.simulate(CHECK, arguments.simulator, files, top, arguments.work / f"{name}_bench.log",
-                                         spec["plusargs"], timeout=arguments.timeout)
+                                         plusargs, timeout=arguments.timeout)
     if not bench_verdict(spec, status, output):
         raise CheckError(f"{name}: the bench failed on the netlist")
+    clock = None
+    if top == "its_tb":
+        clock = simulation.read_clock(name, output)
+        mismatch = simulation.period_failure(name, "over the bench run", clock["period_ps"], period)
+        if mismatch:
+            fail(mismatch)
+        say(CHECK, f"{name}: core_clk simulated at {clock['period_ps'][0]} ps a cycle over {clock['rises']} cycles")
     found = figures(output)
     start, end = window_of(name, spec, found)
     say(CHECK, f"{name}: {spec['window'][0]} {start:.3f}, {spec['window'][1]} {end:.3f} ns "
@@ -315,8 +374,8 @@ def activity_run(name, spec, files, vcd):
         vcd.unlink()
     dump_from, dump_to = start - period, end + period
     status, output = simulation.simulate(CHECK, arguments.simulator, files, top, arguments.work / f"{name}_activity.log",
-                                         spec["plusargs"] + [f"+power_vcd={vcd.resolve()}", f"+power_from_ns={dump_from}",
-                                                             f"+power_to_ns={dump_to}"], timeout=arguments.timeout)
+                                         plusargs + [f"+power_vcd={vcd.resolve()}", f"+power_from_ns={dump_from}",
+                                                     f"+power_to_ns={dump_to}"], timeout=arguments.timeout)
     errors = [line for line in output.splitlines()
               if line.startswith("POWER ERROR") or "BENCH FAIL" in line or "SCAN POWER FAIL" in line]
     if errors:
@@ -329,9 +388,14 @@ def activity_run(name, spec, files, vcd):
             raise CheckError(f"{name}: the activity run has {figure} {again[figure]}, the bench run {found[figure]}")
     if not vcd.is_file() or vcd.stat().st_size == 0:
         fail(f"{name}: the activity run wrote no dump")
+    if clock:
+        mismatch = simulation.period_failure(name, "over the activity run",
+                                             simulation.read_clock(name, output)["period_ps"], period)
+        if mismatch:
+            fail(mismatch)
     ended = any(line.startswith("POWER dump to") for line in output.splitlines())
     say(CHECK, f"{name}: activity of {vcd.stat().st_size / 1e6:.1f} MB in {vcd.name}")
-    return start, end, ended, found
+    return start, end, ended, found, clock
 
 
 # Activity
@@ -668,16 +732,21 @@ def bist_windows(activity, macros, march, found, period_ps, ended):
                                    "every macro accessed at every edge", True)
     longest = max(range(len(runs)), key=lambda index: (runs[index][1] - runs[index][0], -index))
 
-    # compare the bench's own figures, whole cycles from mid-cycle to mid-cycle, with the longest run
+    # compare the bench's own figures, whole cycles from mid-cycle to mid-cycle, with the longest run.
+    # The bench prints them rounded to whole ns, half away from zero, so each must be its bound so rounded.
     low, high = runs[longest]
     if "bist_all_start_ns" in found and "bist_all_end_ns" in found:
         bench_window = (float(found["bist_all_start_ns"]), float(found["bist_all_end_ns"]))
-        expected = ((low - period_ps / 2) / 1e3, (high + period_ps / 2) / 1e3)
-        if any(abs(a - b) > 1e-6 for a, b in zip(bench_window, expected)):
+        expected = (round(low - period_ps / 2), round(high + period_ps / 2))
+        rounded = [(bound + 500) // 1000 for bound in expected]
+        if any(figure != whole for figure, whole in zip(bench_window, rounded)):
             fail(f"bist: the bench gives bist_all_start_ns {bench_window[0]} and bist_all_end_ns "
-                 f"{bench_window[1]}, the activity {expected[0]:.3f} and {expected[1]:.3f}")
+                 f"{bench_window[1]}, the activity {expected[0] / 1e3:.3f} and {expected[1] / 1e3:.3f}")
         say(CHECK, f"bist: the bench's bist_all_start_ns {bench_window[0]:g} and bist_all_end_ns "
-                   f"{bench_window[1]:g} bound the longest run, as the activity shows")
+                   f"{bench_window[1]:g} bound the longest run, as the activity shows "
+                   f"({expected[0] / 1e3:.3f} and {expected[1] / 1e3:.3f} ns, "
+                   f"{expected[0] - bench_window[0] * 1e3:+.0f} and {expected[1] - bench_window[1] * 1e3:+.0f} ps "
+                   f"from the figures)")
     else:
         say(CHECK, "bist: the bench prints no bist_all_start_ns and bist_all_end_ns, so no figure of its own "
                    "is compared with the longest run")
@@ -699,9 +768,9 @@ def macro_power(windows, macros, macro_mw, period_ps):
         for macro in macros:
             accesses = [write for at, write in macro["accesses"] if low <= at < high]
             edges = sum(1 for at in macro["edges"] if low <= at < high)
-            # each access takes macro_mw for one nanosecond, the energy of one access at 1 GHz
-            own_mw = macro_mw[macro["master"]] * len(accesses) / window_ns
-            upper_mw = macro_mw[macro["master"]] * edges / window_ns
+            # each access takes macro_mw for one core cycle of --period-ns, the cycle at which the settings give it
+            own_mw = macro_mw[macro["master"]] * len(accesses) * arguments.period_ns / window_ns
+            upper_mw = macro_mw[macro["master"]] * edges * arguments.period_ns / window_ns
             rates[macro["master"]].append(len(accesses) / max(edges, 1))
             data["macros"].append({"name": macro["name"], "master": macro["master"], "reads": accesses.count(False),
                                    "writes": accesses.count(True), "edges": edges, "own_mw": own_mw,
@@ -741,28 +810,71 @@ def read_window(name, out, data, supply):
     return data
 
 
-def run_mode(name, spec, files, macros, macro_mw, supply):
+def dump_period(name, spec, activity, clock):
+    """The core_clk period of a mode in ps: the main bench's over its run, the scan bench's in the dump.
+
+    Each rising edge in the dump must follow the one before by the requested
+    period. A dump with fewer than two rising edges leaves the main bench's
+    period as timed over its run, and the window checks then find the activity
+    missing.
+    """
+    rises = activity["core_edges"]
+    intervals = {later - earlier for earlier, later in zip(rises, rises[1:])}
+    if intervals:
+        mismatch = simulation.period_failure(name, "in the dump", intervals, requested_period(spec))
+        if mismatch:
+            fail(mismatch)
+    if clock:
+        return clock["period_ps"][0]
+    if not intervals:
+        raise CheckError(f"{name}: the dump holds {len(rises)} core_clk rising edges, too few to time the clock")
+    period_ps = (rises[-1] - rises[0]) / (len(rises) - 1)
+    say(CHECK, f"{name}: core_clk simulated at {period_ps:g} ps a cycle over the {len(rises)} rising edges of the dump")
+    return period_ps
+
+
+def placed_window(name, spec, start, end, clock):
+    """A window whose figures the bench prints in whole ns, moved to the nearest falling edges of core_clk."""
+    period_ps = clock["period_ps"][0]
+    falls = simulation.clock_falls(name, clock, round(start * 1e3) - period_ps, round(end * 1e3) + period_ps)
+    bounds = []
+    moves = []
+    for figure, value in zip(spec["window"], (start, end)):
+        edge, move = simulation.place_on_edge(name, figure, value, falls, period_ps)
+        bounds.append(edge)
+        moves.append(move)
+        say(CHECK, f"{name}: {figure} {value:g} placed on the falling edge at {edge / 1e3:.3f} ns, {move:+d} ps away")
+    return tuple(bounds), moves
+
+
+def run_mode(name, spec, files, sdc, macros, macro_mw, supply):
     """Activity, windows, power and drop of one mode."""
     work = arguments.work
-    period_ps = spec["period_ns"] * 1e3
     vcd = work / f"{name}.vcd"
-    start, end, ended, found = activity_run(name, spec, files, vcd)
+    start, end, ended, found, clock = activity_run(name, spec, files, vcd)
     say(CHECK, f"{name}: reading the activity")
     macros = [dict(macro) for macro in macros]
     activity = scan_dump(name, vcd, [spec["bench"], "dut"], macros)
+    period_ps = dump_period(name, spec, activity, clock)
     if name == "bist":
         # the march is bounded by edges; each window starts a quarter cycle ahead of its first edge
         march = (round(start * 1e3 - period_ps / 4), round(end * 1e3 - period_ps / 4))
         windows, headline = bist_windows(activity, macros, march, found, period_ps, ended)
     else:
-        bounds = (round(start * 1e3), round(end * 1e3))
-        windows, headline = {name: (bounds, spec["what"], True)}, name
+        moves = [0, 0]
+        if spec.get("whole_ns"):
+            bounds, moves = placed_window(name, spec, start, end, clock)
+        else:
+            bounds = (round(start * 1e3), round(end * 1e3))
+        windows, headline = {name: (bounds, description(spec), True)}, name
         check_window(name, name, *bounds, activity, period_ps, ended)
     unknown = [f"{macro['name']} at {macro['unknown']} edges" for macro in macros if macro["unknown"]]
     if unknown:
         fail(f"{name}: unknown enable or write on {', '.join(unknown)}")
 
     window_data, table = macro_power(windows, macros, macro_mw, period_ps)
+    if name != "bist":
+        window_data[name].update(figures=spec["window"], moved_ps=moves)
     (work / f"{name}_macros.txt").write_text("\n".join(table) + "\n")
     (work / f"{name}_windows.txt").write_text("".join(
         f"{window} {round(low / activity['step_ps'])} {round(high / activity['step_ps'])}\n"
@@ -773,7 +885,7 @@ def run_mode(name, spec, files, macros, macro_mw, supply):
         stale.unlink()
     sources = arguments.vsrc or arguments.netlist.parent
     env = {"IR_DB": str(arguments.db.resolve()), "IR_SPEF": str(arguments.spef.resolve()),
-           "IR_SDC": spec["sdc"], "IR_VCD": str(vcd.resolve()), "IR_SCOPE": f"{spec['bench']}/dut",
+           "IR_SDC": sdc, "IR_VCD": str(vcd.resolve()), "IR_SCOPE": f"{spec['bench']}/dut",
            "IR_WINDOWS": str((work / f"{name}_windows.txt").resolve()),
            "IR_MACROS": str((work / f"{name}_macros.txt").resolve()),
            "IR_VSRC_VDD": str((sources / "ir_sources_VDD.vsrc").resolve()),
@@ -781,7 +893,7 @@ def run_mode(name, spec, files, macros, macro_mw, supply):
            "IR_OUT": str(out.resolve()), "IR_EDIT": str(arguments.layout_edit or "")}
     run_layout(name, env, work / f"{name}_layout.log")
 
-    result = {"name": name, "what": spec["what"], "period_ns": spec["period_ns"], "limit": spec["limit"],
+    result = {"name": name, "what": description(spec), "period_ns": period_ps / 1e3, "limit": spec["limit"],
               "windows": [read_window(name, out, data, supply) for data in window_data.values()]}
     result["headline"] = next(window for window in result["windows"] if window["name"] == headline)
     judged = [window["corners"]["tt"]["total_mw"] for window in result["windows"] if window["judged"]]
@@ -797,6 +909,10 @@ def mode_lines(result, limit):
         marker = " (judged)" if window["judged"] else ""
         lines.append(f"  window {window['name']}{marker}: {window['start_ns']:.3f} to {window['end_ns']:.3f} ns, "
                      f"{window['cycles']} cycles of {result['period_ns']} ns ({window['ns']:.1f} ns)")
+        if any(window.get("moved_ps", [])):
+            moved = " and ".join(f"{figure} by {move:+d} ps" for figure, move in
+                                 zip(window["figures"], window["moved_ps"]))
+            lines.append(f"    bounds on core_clk's nearest falling edges: {moved}")
         lines.append(f"    pins annotated from the activity: {window['annotated']} of {window['pins']} "
                      f"({window['annotated_pct']:.2f} %)")
         rates = ", ".join(f"{master} {window['rates'][master]:.3f}" for master in MACRO_COUNTS)
@@ -819,7 +935,8 @@ def mode_lines(result, limit):
 def body():
     work = arguments.work
     work.mkdir(parents=True, exist_ok=True)
-    macro_mw, limit, signoff_workload = read_configuration()
+    macro_mw, limit, signoff_workload, constraints = read_configuration()
+    config, limits = simulation.shown(arguments.config), simulation.shown(arguments.limits)
 
     # a saved drop report alone, read as the check reads it
     if arguments.parse_report:
@@ -852,12 +969,18 @@ def body():
     supply, source_counts = read_sources(arguments.vsrc or arguments.netlist.parent)
     say(CHECK, f"netlist {arguments.netlist}, database {arguments.db}, parasitics {arguments.spef}")
     say(CHECK, f"sources at {supply} V: {source_counts['VDD']} on VDD, {source_counts['VSS']} on VSS; "
-               f"limit {limit} % on each rail")
+               f"limit {limit} % on each rail from {limits}")
+    sdc = mode_constraints(constraints, names)
+    say(CHECK, f"macro power, the IR workload and the constraints from {config}: "
+               + ", ".join(f"{name} {sdc[name]}" for name in names))
+    say(CHECK, f"core_clk asked at {arguments.period_ns:g} ns in the workload, BIST and capture runs, "
+               f"{SHIFT_PERIOD_NS:g} ns in the shift")
 
     macros, flops = read_netlist(arguments.netlist)
     design = simulation.design_files(CHECK, arguments.netlist, work)
     monitors = {"its_tb": write_monitor("its_tb", flops, arguments.netlist, work / "ir_window_its_tb.sv")}
-    bench_files = {"its_tb": design + main_bench() + [monitors["its_tb"]] + arguments.sim_source}
+    clock_monitor = simulation.write_clock_monitor("its_tb", work / "core_clock_monitor.sv")
+    bench_files = {"its_tb": design + main_bench() + [monitors["its_tb"], clock_monitor] + arguments.sim_source}
     if any(MODES[name]["bench"] == "scan_power_tb" for name in names):
         lengths = chain_lengths(arguments.chains or arguments.netlist.parent / "scan_chains.txt")
         package = write_chain_package(lengths, work / "scan_chain_map.sv")
@@ -869,7 +992,8 @@ def body():
     passed = True
     for name in names:
         try:
-            result = run_mode(name, MODES[name], bench_files[MODES[name]["bench"]], macros, macro_mw, supply)
+            result = run_mode(name, MODES[name], bench_files[MODES[name]["bench"]], sdc[name], macros, macro_mw,
+                              supply)
             results.append(result)
             for line in mode_lines(result, limit):
                 say(CHECK, line)
@@ -908,7 +1032,7 @@ def body():
         heavier = (f"{CHECK}: the IR workload is {first['name']} ({first['headline']['name']}), heavier than "
                    f"{second['name']} by {difference:.3f} mW at TT "
                    f"({100.0 * difference / second['headline']['corners']['tt']['total_mw']:.1f} %); "
-                   f"[power] of the sign-off configuration runs {signoff_workload}")
+                   f"[power] of {config} runs {signoff_workload}")
     for name in over_limit:
         simulation.failure_lines.append(f"{name}: drop above {limit} %")
         passed = False
@@ -916,11 +1040,16 @@ def body():
     header = ["# Power and static IR drop, written by tests/ir_modes.py",
               f"# netlist {arguments.netlist}, database {arguments.db}, parasitics {arguments.spef}",
               f"# activity: zero-delay simulation of the netlist, read by {SCRIPT} over each window (read_vcd -nets)",
-              f"# logic: report_power at TT and SS, every group but Macro; macros: [power] macro_mw of "
-              f"{SIGNOFF_CONFIG.name} for each access, over the window",
+              f"# logic: report_power at TT and SS, every group but Macro, with each mode's constraints of {config}; "
+              f"macros: [power] macro_mw of {config} for each access, taken over one core cycle of "
+              f"{arguments.period_ns:g} ns, over the window",
               f"# drop: analyze_power_grid at TT with the bump sources at {supply} V, the macros at their access "
               f"power; the upper bound adds the macros' liberty power and takes every macro accessed at every clock edge",
-              f"# limit: {limit} % on each rail at the mode's own power, for the all-hit and BIST workloads", ""]
+              f"# limit: {limit} % of {limits} on each rail at the mode's own power, for the all-hit and BIST "
+              f"workloads",
+              f"# core_clk: {arguments.period_ns:g} ns asked for in the workload, BIST and capture runs, "
+              f"{SHIFT_PERIOD_NS:g} ns in the shift; cycles are counted at the period each run simulated, and "
+              f"bounds that the bench prints in whole ns are moved to the nearest falling edge", ""]
     heading = "mode      window     length       power at TT and SS     worst drop on each rail"
     text = list(header)
     for result in results:
@@ -935,8 +1064,10 @@ def body():
     report = folder / "ir_modes.rpt"
     report.write_text("\n".join(text) + "\n")
     (work / "ir_modes.json").write_text(json.dumps({"netlist": str(arguments.netlist), "db": str(arguments.db),
-                                                    "spef": str(arguments.spef), "limit_pct": limit,
-                                                    "modes": results}, indent=1, default=str) + "\n")
+                                                    "spef": str(arguments.spef), "config": config,
+                                                    "limits": limits, "limit_pct": limit,
+                                                    "period_ns": arguments.period_ns, "modes": results},
+                                                   indent=1, default=str) + "\n")
     for line in summary_lines:
         say(CHECK, line)
     if heavier:

@@ -20,6 +20,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {seed}")
 parser.add_argument("--netlist", type=Path, required=True)
 parser.add_argument("--work", type=Path, default=ROOT / "build/simchecks/netlist_bist")
+parser.add_argument("--period-ns", type=float, default=1.0, help="core clock period of the runs")
 parser.add_argument("--edit", type=Path, help="bad input: edits applied to a copy of the netlist")
 parser.add_argument("--must-fail", help="pattern of the failure that the bad input must give")
 parser.add_argument("--timeout", type=int, default=300)
@@ -45,7 +46,8 @@ def body():
     if arguments.edit:
         netlist = simulation.edit_netlist(CHECK, netlist, arguments.edit, arguments.work / "edited.v")
     top, bench_files = bench()
-    files = simulation.design_files(CHECK, netlist, arguments.work) + bench_files
+    monitor = simulation.write_clock_monitor(top, arguments.work / "core_clock_monitor.sv")
+    files = simulation.design_files(CHECK, netlist, arguments.work) + bench_files + [monitor]
 
     # one run with no fault, then one fault in each macro in turn
     runs = [("bist", ["+test=bist"])]
@@ -57,11 +59,22 @@ def body():
     for name, plusargs in runs:
         log = arguments.work / f"{name}.log"
         status, output = simulation.simulate(CHECK, arguments.simulator, files, top, log,
-                                             plusargs + ["+period_ns=1.0"], timeout=arguments.timeout)
+                                             plusargs + [f"+period_ns={arguments.period_ns}"],
+                                             timeout=arguments.timeout)
         result = simulation.verdict(CHECK, status, output, "BENCH PASS", r"BENCH FAIL|\[\d+\] check failed")
         expected = [line for line in output.splitlines() if "expected" in line and "BIST" in line]
         detail = expected[0].split(": ", 1)[-1] if expected else "pass and no fail bit expected"
         say(CHECK, f"{' '.join(plusargs)}: {'pass' if result else 'FAIL'} ({detail})")
+
+        # check the period that the run simulated
+        clock = simulation.read_clock(name, output)
+        mismatch = simulation.period_failure(name, "over the run", clock["period_ps"], arguments.period_ns)
+        if mismatch:
+            simulation.failure_lines.append(mismatch)
+            say(CHECK, f"  {mismatch}")
+            result = False
+        else:
+            say(CHECK, f"{name}: core_clk simulated at {clock['period_ps'][0]} ps a cycle over {clock['rises']} cycles")
         passed &= result
     return passed
 

@@ -171,6 +171,116 @@ def verdict(check, status, output, pass_line, fail_pattern):
     return True
 
 
+# Core clock of the at-speed runs
+
+# The bench steps whole picoseconds, so a period asked for in finer steps runs at another
+PERIOD_TOLERANCE_PS = 0.5
+
+
+def shown(path):
+    """A path as the reports give it: from the project root when it lies inside it."""
+    path = Path(path).absolute()
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
+
+
+def write_clock_monitor(top, path):
+    """A module bound into a bench that times core_clk at the design's port over the whole run."""
+    clock = f"{top}.dut.core_clk"
+    path.write_text(f"""// Written by tests/simulation.py: core_clk at the port of {top}.dut, timed over the run
+
+module core_clock_monitor;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  logic was = 1'bx;
+  longint rises = 0;
+  longint first_rise = 0;
+  longint last_rise = 0;
+  longint period_min = 0;
+  longint period_max = 0;
+  longint high_min = 0;
+  longint high_max = 0;
+
+  always @({clock}) begin
+    if (was === 1'b0 && {clock} === 1'b1) begin
+      if (rises == 0) first_rise = $time;
+      if (rises == 1 || (rises > 1 && $time - last_rise < period_min)) period_min = $time - last_rise;
+      if (rises > 0 && $time - last_rise > period_max) period_max = $time - last_rise;
+      rises++;
+      last_rise = $time;
+    end else if (was === 1'b1 && {clock} === 1'b0 && rises > 0) begin
+      if (high_min == 0 || $time - last_rise < high_min) high_min = $time - last_rise;
+      if ($time - last_rise > high_max) high_max = $time - last_rise;
+    end
+    was = {clock};
+  end
+
+  final
+    $display("CLOCK core_clk rises %0d first_rise_ps %0d period_ps %0d %0d high_ps %0d %0d",
+             rises, first_rise, period_min, period_max, high_min, high_max);
+endmodule
+
+bind {top} core_clock_monitor u_core_clock_monitor();
+""")
+    return path
+
+
+def read_clock(name, output):
+    """core_clk as the clock monitor timed it over a run, in ps."""
+    lines = [line.strip() for line in output.splitlines() if line.startswith("CLOCK core_clk ")]
+    if len(lines) != 1:
+        raise CheckError(f"{name}: the run printed {len(lines)} core_clk timings, not one")
+    match = re.fullmatch(r"CLOCK core_clk rises (\d+) first_rise_ps (\d+) period_ps (\d+) (\d+) "
+                         r"high_ps (\d+) (\d+)", lines[0])
+    if not match:
+        raise CheckError(f"{name}: cannot read '{lines[0]}'")
+    rises, first, period_min, period_max, high_min, high_max = map(int, match.groups())
+    if rises < 2 or high_min == 0:
+        raise CheckError(f"{name}: core_clk rose {rises} times in the run, too few to time it")
+    return {"rises": rises, "first_rise_ps": first, "period_ps": (period_min, period_max),
+            "high_ps": (high_min, high_max)}
+
+
+def period_failure(name, where, intervals_ps, requested_ns):
+    """The failure of a run whose core_clk cycles, in ps, differ from the requested period, or None."""
+    low, high = min(intervals_ps), max(intervals_ps)
+    requested_ps = requested_ns * 1e3
+    if max(abs(low - requested_ps), abs(high - requested_ps)) <= PERIOD_TOLERANCE_PS:
+        return None
+    cycle = f"{low:g} ps" if low == high else f"{low:g} to {high:g} ps"
+    return (f"{name}: core_clk simulated at {cycle} a cycle {where}, not the {round(requested_ps, 3):g} ps "
+            f"asked for (--period-ns {requested_ns:g})")
+
+
+def clock_falls(name, clock, low_ps, high_ps):
+    """Falling edges of a regular core_clk between two times, from its timing over the run."""
+    period_min, period_max = clock["period_ps"]
+    high_min, high_max = clock["high_ps"]
+    if period_min != period_max or high_min != high_max:
+        raise CheckError(f"{name}: core_clk cycles of {period_min} to {period_max} ps, high for {high_min} to "
+                         f"{high_max} ps, so its edges cannot be placed")
+    first_fall = clock["first_rise_ps"] + high_min
+    start = max(0, (low_ps - first_fall) // period_min)
+    stop = (high_ps - first_fall) // period_min + 1
+    return [first_fall + index * period_min for index in range(start, stop + 1)]
+
+
+def place_on_edge(name, label, figure_ns, edges_ps, period_ps):
+    """Move a window bound that the bench printed to the nearest clock edge, at most half a cycle away.
+
+    Returns the edge and the move, both in ps. A bound midway between two edges
+    or with no edge within half a cycle cannot be placed.
+    """
+    figure_ps = round(figure_ns * 1e3)
+    ranked = sorted(edges_ps, key=lambda edge: abs(edge - figure_ps))
+    if not ranked or 2 * abs(ranked[0] - figure_ps) > period_ps:
+        raise CheckError(f"{name}: no core_clk edge within half a cycle of {label} {figure_ns:g} ns")
+    if len(ranked) > 1 and abs(ranked[0] - figure_ps) == abs(ranked[1] - figure_ps):
+        raise CheckError(f"{name}: {label} {figure_ns:g} ns lies midway between core_clk edges at "
+                         f"{ranked[0] / 1e3:.3f} and {ranked[1] / 1e3:.3f} ns")
+    return ranked[0], ranked[0] - figure_ps
+
+
 # Netlist edits for the bad inputs of the checks. Each line of an edit file is
 #   tie INSTANCE PIN 0|1            drive a pin from a constant
 #   connect INSTANCE PIN INSTANCE PIN   drive a pin from the net on another pin

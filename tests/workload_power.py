@@ -18,7 +18,6 @@ from simulation import CheckError, ROOT, say
 
 CHECK = "workload-power"
 SCRIPT = "flow/workload_power.tcl"
-SIGNOFF_CONFIG = ROOT / "signoff/fujairah_its.common.toml"
 SCOPE = ["its_tb", "dut"]
 # Instances of each macro master in the block
 MACRO_COUNTS = {"fakeram_256x64": 8, "fakeram7_128x64": 2, "fakeram7_64x256": 1}
@@ -43,6 +42,8 @@ parser.add_argument("--spef", type=Path, help="extracted parasitics; without it 
 parser.add_argument("--work", type=Path, default=ROOT / "build/simchecks/workload_power")
 parser.add_argument("--workloads", default="workload bist", help="workloads to run, of: " + " ".join(WORKLOADS))
 parser.add_argument("--period-ns", type=float, default=1.0, help="core clock period, the SDC's")
+parser.add_argument("--config", type=Path, default=ROOT / "signoff/grade_8000.toml",
+                    help="sign-off settings whose [power] table gives macro_mw and the IR workload")
 parser.add_argument("--sim-source", type=Path, action="append", default=[],
                     help="bad input: a source added to the simulations")
 parser.add_argument("--must-fail", help="pattern of the failure that the bad input must give")
@@ -65,17 +66,18 @@ def mw(watts):
 
 # Inputs
 
-def macro_power_per_access():
-    """Power of each macro master at one access a cycle, in mW, from the sign-off configuration."""
+def read_power_table():
+    """The [power] table of the sign-off settings, with each macro master's mW at one access a cycle."""
+    config = simulation.shown(arguments.config)
     try:
-        config = tomllib.loads(SIGNOFF_CONFIG.read_text())
-        table = config["power"]["macro_mw"]
+        power = tomllib.loads(arguments.config.read_text())["power"]
+        table = power["macro_mw"]
     except (OSError, tomllib.TOMLDecodeError, KeyError) as error:
-        raise CheckError(f"no [power] macro_mw in {SIGNOFF_CONFIG.name}: {error}")
+        raise CheckError(f"no [power] macro_mw in {config}: {error}")
     missing = [master for master in MACRO_COUNTS if master not in table]
     if missing:
-        raise CheckError(f"{SIGNOFF_CONFIG.name} gives no macro_mw for {', '.join(missing)}")
-    return {master: float(table[master]) for master in MACRO_COUNTS}
+        raise CheckError(f"{config} gives no macro_mw for {', '.join(missing)}")
+    return {master: float(table[master]) for master in MACRO_COUNTS}, power.get("workload", "")
 
 
 def bench():
@@ -228,6 +230,27 @@ def window_of(name, spec, found):
     return start, end
 
 
+def place_window(name, spec, found, clock):
+    """The window on core_clk's falling edges nearest the bench's figures, in ps.
+
+    The bench prints its bounds in whole ns. At 1 ns they lie on falling edges
+    and stay. At another period each moves to the nearest falling edge, at most
+    half a cycle away, and the move is reported.
+    """
+    start, end = window_of(name, spec, found)
+    period_ps = clock["period_ps"][0]
+    falls = simulation.clock_falls(name, clock, round(start * 1e3) - period_ps, round(end * 1e3) + period_ps)
+    bounds = []
+    moves = []
+    for figure, value in zip(spec["window"], (start, end)):
+        edge, move = simulation.place_on_edge(name, figure, value, falls, period_ps)
+        bounds.append(edge)
+        moves.append(move)
+        say(CHECK, f"{name}: {figure} {value:g} placed on the falling edge at {edge / 1e3:.3f} ns, "
+                   f"{move:+d} ps away")
+    return bounds, moves
+
+
 def activity_run(name, spec, files, top, vcd):
     """Run the bench whole for its window, then again with the dump over the window."""
     # The window is known only after a whole run, so the dump needs a second run that stops at its end
@@ -236,17 +259,26 @@ def activity_run(name, spec, files, top, vcd):
                                          plusargs, timeout=arguments.timeout)
     if not simulation.verdict(CHECK, status, output, "BENCH PASS", r"BENCH FAIL|\[\d+\] check failed"):
         raise CheckError(f"{name}: the bench failed on the netlist")
+
+    # time the clock that the run simulated and place the window on its edges
+    clock = simulation.read_clock(name, output)
+    mismatch = simulation.period_failure(name, "over the bench run", clock["period_ps"], arguments.period_ns)
+    if mismatch:
+        fail(mismatch)
+    period_ps = clock["period_ps"][0]
+    say(CHECK, f"{name}: core_clk simulated at {period_ps} ps a cycle over {clock['rises']} cycles")
     found = figures(output)
-    start, end = window_of(name, spec, found)
-    cycles = (end - start) / arguments.period_ns
+    (start_ps, end_ps), moves = place_window(name, spec, found, clock)
+    start, end = start_ps / 1e3, end_ps / 1e3
+    cycles = (end_ps - start_ps) / period_ps
     say(CHECK, f"{name}: window {start:.3f} to {end:.3f} ns, {cycles:.1f} cycles")
-    if abs(cycles - round(cycles)) > 1e-6:
-        raise CheckError(f"{name}: the window is no whole number of {arguments.period_ns} ns cycles")
+    if (end_ps - start_ps) % period_ps:
+        raise CheckError(f"{name}: the window is no whole number of {period_ps} ps cycles")
 
     # the dump starts a cycle early and ends a cycle late; the layout tool reads the window alone
     if vcd.exists():
         vcd.unlink()
-    dump_from, dump_to = start - arguments.period_ns, end + arguments.period_ns
+    dump_from, dump_to = (start_ps - period_ps) / 1e3, (end_ps + period_ps) / 1e3
     status, output = simulation.simulate(CHECK, arguments.simulator, files, top, arguments.work / f"{name}_activity.log",
                                          plusargs + [f"+power_vcd={vcd.resolve()}", f"+power_from_ns={dump_from}",
                                                      f"+power_to_ns={dump_to}"], timeout=arguments.timeout)
@@ -261,9 +293,13 @@ def activity_run(name, spec, files, top, vcd):
             raise CheckError(f"{name}: the activity run has {figure} {again[figure]}, the bench run {found[figure]}")
     if not vcd.is_file() or vcd.stat().st_size == 0:
         fail(f"{name}: the activity run wrote no dump {vcd}")
+    activity_clock = simulation.read_clock(name, output)
+    mismatch = simulation.period_failure(name, "over the activity run", activity_clock["period_ps"], arguments.period_ns)
+    if mismatch:
+        fail(mismatch)
     ended = any(line.startswith("POWER dump to") for line in output.splitlines())
     say(CHECK, f"{name}: activity of {vcd.stat().st_size / 1e6:.1f} MB in {vcd.name}")
-    return start, end, int(round(cycles)), ended
+    return start, end, (end_ps - start_ps) // period_ps, ended, period_ps, moves
 
 
 # Activity
@@ -365,9 +401,16 @@ def read_activity(name, vcd, begin_ps, end_ps, macros, period_ps):
         first_ps = last_ps = None
         time_ps = None
         pending = {}
+        rise_ps = None
+        intervals = set()
 
         def commit(at_ps):
-            nonlocal core_edges
+            nonlocal core_edges, rise_ps
+            rising = clock[0] in pending and level(clock, values) == "0" and level(clock, pending) == "1"
+            if rising and at_ps is not None:
+                if rise_ps is not None:
+                    intervals.add(at_ps - rise_ps)
+                rise_ps = at_ps
             if pending and at_ps is not None and begin_ps <= at_ps < end_ps:
                 new_state = dict(values)
                 new_state.update(pending)
@@ -418,6 +461,11 @@ def read_activity(name, vcd, begin_ps, end_ps, macros, period_ps):
     cycles = round((end_ps - begin_ps) / period_ps)
     if core_edges != cycles:
         raise CheckError(f"{name}: {core_edges} core_clk edges in the dumped window, expected {cycles}")
+    if not intervals:
+        raise CheckError(f"{name}: {vcd.name} holds fewer than two core_clk rising edges")
+    mismatch = simulation.period_failure(name, "in the dump", intervals, arguments.period_ns)
+    if mismatch:
+        fail(mismatch)
     for macro in macros:
         if macro["unknown"]:
             fail(f"{name}: {macro['name']} has an unknown enable or write at {macro['unknown']} clock edges")
@@ -488,10 +536,14 @@ def read_power(name, path):
 def workload_table(result, corners):
     lines = [f"{result['name']}: {result['what']}",
              f"  window {result['start_ns']:.3f} to {result['end_ns']:.3f} ns, {result['cycles']} cycles of "
-             f"{arguments.period_ns} ns",
+             f"{result['period_ns']} ns",
              f"  pins annotated from the activity: {result['annotated']} of {result['pins']} "
              f"({result['annotated_pct']:.2f} %)",
              f"  {'macro':34} {'master':16} {'reads':>7} {'writes':>7} {'rate':>6} {'mW':>7} {'mW at 1':>8}"]
+    if any(result["moved_ps"]):
+        figures_moved = " and ".join(f"{figure} by {move:+d} ps" for figure, move in
+                                     zip(result["window_figures"], result["moved_ps"]))
+        lines.insert(2, f"  bounds on core_clk's nearest falling edges: {figures_moved}")
     for macro in result["macros"]:
         lines.append(f"  {macro['name']:34} {macro['master']:16} {macro['reads']:7d} {macro['writes']:7d} "
                      f"{macro['rate']:6.3f} {macro['mw']:7.3f} {macro['mw_at_one']:8.3f}")
@@ -534,14 +586,22 @@ def body():
     parasitics = str(arguments.spef) if arguments.spef else "estimated from the placement"
     say(CHECK, f"netlist {arguments.netlist}, database {arguments.db}, parasitics {parasitics}")
 
-    macro_mw = macro_power_per_access()
+    # The layout script takes the clocks of its power report from its own settings, not from --config
+    grade = os.environ.get("GRADE_SETTINGS") or "none"
+    say(CHECK, f"cell power at the constraints of {SCRIPT}, grade settings {grade}")
+
+    macro_mw, configured = read_power_table()
+    config = simulation.shown(arguments.config)
+    say(CHECK, f"macro power and the IR workload from [power] of {config}; core_clk asked at "
+               f"{arguments.period_ns:g} ns")
     macros, flops = read_netlist(arguments.netlist)
     say(CHECK, f"{len(macros)} macros; u_mbist.active on {flops['active'][1]} ({flops['active'][0]}), "
                f"u_mbist.done on {flops['done'][1]} ({flops['done'][0]})")
     monitor = write_monitor(flops, arguments.netlist, work / "power_window.sv")
     top, bench_files = bench()
-    files = simulation.design_files(CHECK, arguments.netlist, work) + bench_files + [monitor] + arguments.sim_source
-    period_ps = arguments.period_ns * 1e3
+    clock_monitor = simulation.write_clock_monitor(top, work / "core_clock_monitor.sv")
+    files = (simulation.design_files(CHECK, arguments.netlist, work) + bench_files + [monitor, clock_monitor]
+             + arguments.sim_source)
 
     results = []
     passed = True
@@ -549,7 +609,7 @@ def body():
         spec = WORKLOADS[name]
         try:
             vcd = work / f"{name}.vcd"
-            start, end, cycles, ended = activity_run(name, spec, files, top, vcd)
+            start, end, cycles, ended, period_ps, moves = activity_run(name, spec, files, top, vcd)
             begin_ps, end_ps = round(start * 1e3), round(end * 1e3)
             say(CHECK, f"{name}: counting macro accesses in {vcd.name}")
             workload_macros = [dict(macro) for macro in macros]
@@ -576,6 +636,7 @@ def body():
             pins = sum(counts.values())
             share = 100.0 * counts["vcd"] / pins
             result = {"name": name, "what": spec["what"], "start_ns": start, "end_ns": end, "cycles": cycles,
+                      "period_ns": period_ps / 1e3, "window_figures": spec["window"], "moved_ps": moves,
                       "annotated": counts["vcd"], "pins": pins, "annotated_pct": share,
                       "annotation": counts, "macros": workload_macros,
                       "macro_mw": sum(macro["mw"] for macro in workload_macros),
@@ -618,9 +679,12 @@ def body():
     text = ["# Power of the candidate IR workloads, written by tests/workload_power.py",
             f"# netlist {arguments.netlist}, database {arguments.db}, parasitics {parasitics}",
             f"# cells: report_power of {SCRIPT} with the activity of each window (read_vcd -nets), "
-            f"at {'; '.join(f'{key.upper()} = {value}' for key, value in CORNERS.items())}",
-            f"# macros: mW at one access a cycle from [power] macro_mw of {SIGNOFF_CONFIG.name}, times the rate "
+            f"at {'; '.join(f'{key.upper()} = {value}' for key, value in CORNERS.items())}, with the "
+            f"constraints of its settings (grade settings {grade})",
+            f"# macros: mW at one access a cycle from [power] macro_mw of {config}, times the rate "
             f"of clock edges with ce_in high in the window; the macros' own Liberty power is left out",
+            f"# core_clk: {arguments.period_ns:g} ns asked for; each window's period is the one the simulation ran, "
+            f"and its bounds are on falling edges",
             "# logic = every group of report_power but Macro; totals = logic + macros", ""]
     for result in results:
         text += workload_table(result, list(CORNERS)) + [""]
@@ -633,10 +697,9 @@ def body():
         text.append(verdict)
 
         # the sign-off IR check must judge the heavier workload
-        configured = tomllib.loads(SIGNOFF_CONFIG.read_text()).get("power", {}).get("workload", "")
         expected = " ".join(WORKLOADS[first["name"]]["plusargs"]).lstrip("+")
         if configured != expected:
-            simulation.failure_lines.append(f"[power] workload of {SIGNOFF_CONFIG.name} is '{configured}', "
+            simulation.failure_lines.append(f"[power] workload of {config} is '{configured}', "
                                             f"but the heavier workload is {first['name']} ({expected})")
             say(CHECK, f"FAIL {simulation.failure_lines[-1]}")
             passed = False
@@ -644,7 +707,8 @@ def body():
     report.write_text("\n".join(text) + "\n")
     (work / "workload_power.json").write_text(json.dumps(
         {"netlist": str(arguments.netlist), "db": str(arguments.db), "parasitics": parasitics,
-         "period_ns": arguments.period_ns, "headline_corner": HEADLINE, "workloads": results}, indent=1) + "\n")
+         "config": config, "period_ns": arguments.period_ns, "headline_corner": HEADLINE, "workloads": results},
+        indent=1) + "\n")
     say(CHECK, f"report {os.path.relpath(report.absolute(), ROOT)}")
     return passed, verdict
 

@@ -8,11 +8,11 @@ module scan_power_tb;
   import scan_chain_map_pkg::*;
 
   localparam real SHIFT_PERIOD_NS = 5.0;
-  localparam real CAPTURE_PERIOD_NS = 1.0;
   localparam int LOAD_CYCLES = MAX_LENGTH + 16;
 
   string mode = "shift";
   int window_cycles = 200;
+  real capture_period_ns = 1.0;
 
   logic core_clk = 0;
   logic reg_clk = 0;
@@ -136,6 +136,7 @@ module scan_power_tb;
 
     void'($value$plusargs("mode=%s", mode));
     void'($value$plusargs("window_cycles=%d", window_cycles));
+    void'($value$plusargs("capture_period_ns=%f", capture_period_ns));
     if (mode != "shift" && mode != "capture") begin
       $display("SCAN POWER FAIL unknown +mode=%s", mode);
       $error("unknown mode");
@@ -155,28 +156,29 @@ module scan_power_tb;
       for (int cycle = 0; cycle < window_cycles; cycle++) shift_cycle(1);
       repeat (4) shift_cycle(0);
     end else begin
-      // scan_en falls with the clocks stopped, then launch and capture at 1 GHz
+      // scan_en falls with the clocks stopped, then launch and capture at the capture period
       #(0.3 * SHIFT_PERIOD_NS);
       if ($isunknown(scan_out)) unknown_cycles++;
       scan_en = 0;
       #(20.0 - 0.3 * SHIFT_PERIOD_NS);
       launch_ns = $realtime;
-      $display("FIGURE capture_start_ns %0.3f", launch_ns - 0.25 * CAPTURE_PERIOD_NS);
-      $display("FIGURE capture_end_ns %0.3f", launch_ns + 1.75 * CAPTURE_PERIOD_NS);
+      $display("[%0.1f] launch and capture %.3f ns apart", $realtime, capture_period_ns);
+      $display("FIGURE capture_start_ns %0.3f", launch_ns - 0.25 * capture_period_ns);
+      $display("FIGURE capture_end_ns %0.3f", launch_ns + 1.75 * capture_period_ns);
 
       // reg_clk rises with every second core_clk edge, so once here
       core_clk = 1;
       reg_clk = 1;
-      #(0.5 * CAPTURE_PERIOD_NS);
+      #(0.5 * capture_period_ns);
       core_clk = 0;
-      #(0.5 * CAPTURE_PERIOD_NS);
+      #(0.5 * capture_period_ns);
       core_clk = 1;
       reg_clk = 0;
-      #(0.5 * CAPTURE_PERIOD_NS);
+      #(0.5 * capture_period_ns);
       core_clk = 0;
-      #(5.0 * CAPTURE_PERIOD_NS);
+      #(5.0 * capture_period_ns);
       scan_en = 1;
-      #(2.0 * CAPTURE_PERIOD_NS);
+      #(2.0 * capture_period_ns);
     end
 
     // the loaded chains must hold known data
