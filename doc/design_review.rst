@@ -12,7 +12,9 @@ again from the requirements and the change list alone, which found C-1 to
 C-15. A review of the routed layout, its constraints and its records at RTL
 freeze found L-1 to L-5. The saturating error and drop counters of release
 1.1, and their application as an ECO on the release 1.0 layout, were reviewed
-from the requirements and the change alone, which found E-1 to E-7. A high severity means a lost or wrong interrupt, a hang, or a port
+from the requirements and the change alone, which found E-1 to E-7. The plan
+of the speed grade 8800 (its locked limits and its work order) was reviewed
+before the work began, which found SG-01 to SG-05. A high severity means a lost or wrong interrupt, a hang, or a port
 that misbehaves, and a medium one a missed latency, throughput, size or
 layout target.
 
@@ -385,3 +387,54 @@ layout target.
        patterns exist for either release. ``ID`` keeps 0x49545301, since the
        change is held to the counters.
      - ``make handoff``
+   * - SG-01
+     - Port budgets scaled to 364/410/455/909 ps give the block 36 to 91 ps
+       of the neighbours' time: north input to register 515 ps at SS instead
+       of 909 - 400 - 30 = 479 ps. The scaled figures were also rounded up
+       past 40%, 45% and 50% of 909 ps.
+     - high
+     - The grade keeps the neighbours' budgets of 1.0 GHz in every mode
+       (400/400 ps north, 450/500 ps south, 1.0 ns AXI, 40% of the clock on
+       the east edge). Its mode files source ``constraints/base.sdc``
+       unchanged, and only the periods differ.
+     - Sign-off ``sdc`` and ``slack`` of the grade
+   * - SG-02
+     - The release 1.1 build applies every ``eco/*.patch``, so a grade patch
+       put there changes release 1.1's final DEF, and ``flow/settings.tcl``
+       bars SLVT and feeds release 1.0's stage hashes.
+     - high
+     - The grade has no RTL patch. Its settings are in
+       ``flow/grade_8800.tcl`` and its constraints in ``constraints/8800/``,
+       which only the grade's run reads (``GRADE_SETTINGS``). Its build
+       rebuilds releases 1.0 and 1.1 and holds their final DEFs to their
+       MD5s before it starts.
+     - ``check-start`` and ``check-release-1-1`` in the grade's build and
+       release run
+   * - SG-03
+     - The shared sign-off settings tie each mode to the 1.0 GHz SDCs and fix
+       macro power at 3.0/2.0/4.5 mW. Included files cannot override, so the
+       grade would time at 1.0 ns and judge IR at 32.5 mW of macros instead
+       of 35.75 mW.
+     - medium
+     - Each grade's modes and ``[power]`` table stand in a file of their own
+       (``signoff/grade_8000.toml``, ``signoff/grade_8800.toml``), and the
+       shared file holds only what both grades agree on.
+     - Sign-off ``sdc``, ``power`` and ``ir`` of the grade
+   * - SG-04
+     - The plan asked for SIGNOFF PASS with ``--release`` while allowing a
+       target missed after three attempts to stay listed, and under
+       ``--release`` nothing may be open.
+     - medium
+     - A grade with a listed miss ends with SIGNOFF OPEN on its whole run
+       beside the lock, is not released, and the README says so.
+     - The grade's whole run
+   * - SG-05
+     - The testbench steps in whole picoseconds, so a 909 ps period simulates
+       as 910 ps, and the project's power scripts reject a window that is not
+       a whole number of 909 ps cycles.
+     - low
+     - The grade's period is 908 ps, whose half period is a whole number, in
+       the constraints and the design description alike. The power scripts
+       measure the period of the simulated clock and fail if it differs from
+       the one asked for.
+     - ``workload-power`` and ``ir-modes`` of the grade

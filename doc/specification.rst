@@ -1145,6 +1145,53 @@ SS. The logic cells of every setup path at SS with less than 15 ps of slack are
 therefore swapped to SLVT in place. The flavours share footprints and pins, so
 no cell moves and no wire changes. The hold repair then runs as on release 1.0.
 
+Speed grade 8800
+----------------
+
+The speed grade 8800 is release 1.1 for the chip's DDR5-8800 part, whose
+memory controller and mesh run at 1.1 GHz. Its function, outline, pins, pin
+order and bump map are release 1.1's, and release 1.1 stays the grade for
+1.0 GHz. The grade's clocks are:
+
+.. list-table:: Clocks of the speed grade 8800
+   :header-rows: 1
+
+   * - Clock
+     - ``func``, ``capture``, ``bist``
+     - ``shift``
+   * - ``core_clk``
+     - 908 ps
+     - 5 ns
+   * - ``reg_clk``
+     - 1.816 ns, divided by two from ``core_clk``
+     - 5 ns
+   * - ``tap_tck``
+     - 20 ns
+     - 20 ns
+
+The limit is 909 ps. The testbench steps in whole picoseconds, so 908 ps is
+used, whose half period is a whole number, and the timed and the simulated
+period are the same. Uncertainty, derates, port budgets, skew and the other
+targets are release 1.1's. The neighbours' budgets do not scale with the
+period, so the block's own share of each port path takes the whole 92 ps cut.
+The macro power per access each cycle scales with the access rate (3.3 mW per
+256x64, 2.2 mW per 128x64 and 4.95 mW for the 64x256).
+
+The RTL is release 1.1's, and no patch is applied for the grade. The layout
+is release 1.1's, repaired on its routed database (``make grade``). The
+grade's periods are set in ``constraints/8800/period.sdc``, its modes in
+``constraints/8800/`` and its repair settings in ``flow/grade_8800.tcl``, which
+only the grade's run reads. Its build first rebuilds releases 1.0 and 1.1 and
+holds their final DEFs to their release runs' MD5s.
+
+The repair keeps every cell where release 1.1 placed it and every wire that it
+does not have to change. The logic cells of each setup path at SS that is
+short of 10 ps are moved one step up the threshold-voltage ladder in place
+(RVT to LVT, LVT to SLVT), round after round. The flavours share footprints
+and pins, so no wire changes. What that leaves short of 5 ps is sized and
+buffered on its own paths with SLVT allowed, only the nets of the changed
+cells are routed again, and hold is repaired as on release 1.1.
+
 Departures from the reviewed plan
 ---------------------------------
 
