@@ -463,7 +463,13 @@ consumes it. For release 1.1, ``make RUN=fujairah_its_eco handoff`` builds them
 from the patched layout into ``build/fujairah_its_eco/handoff/``, which
 ``make signoff`` does. Release 1.1 keeps the pins, the pin order, the outline,
 the clock trees and the scan chains of release 1.0, so the tables of this
-document hold for both. The target fails, with the reason printed, if a view cannot be
+document hold for both. For the speed grade 8800, ``make RUN=fujairah_its_8800
+handoff`` builds them from the grade's layout into
+``build/fujairah_its_8800/handoff/``. The grade keeps release 1.1's outline,
+pins, pin order, bump map, clock trees and chains, and its timing models and
+constraints are for its own clocks (908 ps ``core_clk``). ``make
+RUN=fujairah_its_8800 pin-order-1-1`` compares its pin order for both
+neighbours with release 1.1's, line by line. The target fails, with the reason printed, if a view cannot be
 built or a read-back fails. Each read-back prints a line with ``PASS`` or
 ``FAIL``, and ``make check-handoff-fail`` runs each of them on a bad input,
 where it must fail.

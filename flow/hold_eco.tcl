@@ -99,6 +99,11 @@ set restore [route_touched_nets $block $touched $results/${to}_drc.rpt hold_eco]
 
 # Fill again
 filler_placement $filler_cells
+
+# Connect the supply pins of the new cells and fill. A layout read back from
+# DEF carries no connection rules, so they are given again.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 set antennas [check_antennas -report_file $results/${to}_antenna.rpt]

@@ -34,12 +34,16 @@ verdict() {
 }
 
 # Release 1.1 is the frozen RTL with the patches of eco/; the flow checks run
-# on the frozen RTL, whose layout the release patches
+# on the frozen RTL, whose layout the release patches. The speed grade 8800
+# runs the same RTL, and its bench runs at the grade's period.
 mkdir -p build
 step patched-rtl make build/fujairah_its_eco/design.json
 step lock-design-bench-coverage-mutants-1.1 verdict signoff/fujairah_its_eco.toml build/ci_function.log \
   --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step counter-saturation-rtl-1.1 make counter-saturate-rtl
+step grade-8800-design make build/fujairah_its_8800/design.json
+step lock-design-bench-grade-8800 verdict signoff/fujairah_its_8800.toml build/ci_function_8800.log \
+  --only lock,design,bench --out build/signoff-ci-8800
 step counter-saturation-on-a-bad-input make check-counter-saturate-fail
 step flow-through-global-placement make ci-flow
 step equivalence make equivalence
