@@ -318,7 +318,7 @@ FORCE:
 # Simulation checks: reset from X, scan shift, and memory BIST on the netlist
 SIM_WORK := build/simchecks
 SIMULATOR = $(call simulate,{files},{top},{seed})
-STITCHED_NETLIST := $(if $(filter $(ECO_RUN),$(RUN)),$(RESULTS)/final.v,$(RESULTS)/6_scan_stitch.v)
+STITCHED_NETLIST := $(if $(filter $(ECO_RUN) $(GRADE_RUN),$(RUN)),$(RESULTS)/final.v,$(RESULTS)/6_scan_stitch.v)
 SIM_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(RESULTS)/7_place_detail.v)
 
 .PHONY: reset-x scan-shift netlist-bist check-sims-fail workload-power check-power-fail

@@ -76,7 +76,7 @@ def body():
     if netlist is None:
         say(CHECK, "netlist not run: none given")
     elif not netlist.is_file():
-        say(CHECK, f"netlist not run: {netlist} does not exist")
+        raise CheckError(f"the netlist {netlist} does not exist")
     else:
         say(CHECK, f"netlist {netlist}")
         passed &= run_design("netlist", simulation.design_files(CHECK, netlist, arguments.work))
