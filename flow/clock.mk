@@ -49,9 +49,10 @@ TIMING_SUMMARY ?= $(SIGNOFF_OUT).timing.rpt
 timing-summary:
 	$(PYTHON) flow/timing_summary.py $(SIGNOFF_OUT) --out $(TIMING_SUMMARY)
 
-# The summary on a copy of the run whose func SS setup report is cut short, where it must fail.
-# tests/cases/timing_summary_truncated_setup.rpt holds the first 392 lines of a run's func/SS
-# setup.rpt, which end inside the worst core_clk path.
+# The summary on a copy of the run whose func SS setup report is cut short, and on one whose
+# report starts with a warning other than the timer's note on clocks with no common period,
+# where it must fail. tests/cases/timing_summary_truncated_setup.rpt holds the first 392 lines
+# of a run's func/SS setup.rpt, which end inside the worst core_clk path.
 TIMING_CASE := $(RESULTS)/timing_summary_case
 check-timing-summary-fail:
 	rm -rf $(TIMING_CASE) && mkdir -p $(TIMING_CASE)/timing
@@ -64,3 +65,11 @@ check-timing-summary-fail:
 	  if [ $$status -eq 0 ] || ! printf '%s\n' "$$output" | grep -q '^timing_summary: ERROR .*func/SS/setup.rpt, path 11 has'; then \
 	    echo "check-timing-summary-fail: the truncated report did not fail as it must"; exit 1; fi; \
 	  echo "check-timing-summary-fail: the truncated report failed, as it must"
+	rm $(TIMING_CASE)/timing/func/SS/setup.rpt
+	cat tests/cases/timing_summary_other_warning.txt $(abspath $(SIGNOFF_OUT))/timing/func/SS/setup.rpt \
+	  > $(TIMING_CASE)/timing/func/SS/setup.rpt
+	@output=$$($(PYTHON) flow/timing_summary.py $(TIMING_CASE) 2>&1); status=$$?; \
+	  printf '%s\n' "$$output" | grep '^timing_summary: ERROR'; \
+	  if [ $$status -eq 0 ] || ! printf '%s\n' "$$output" | grep -q '^timing_summary: ERROR .*text before the first path: ..WARNING STA-1554'; then \
+	    echo "check-timing-summary-fail: the report with another warning did not fail as it must"; exit 1; fi; \
+	  echo "check-timing-summary-fail: the report with another warning failed, as it must"

@@ -17,6 +17,13 @@ REPORT_TOLERANCE_NS = 0.00006
 FACT_TOLERANCE_NS = 0.0000005
 
 
+# The one warning that may stand ahead of the paths: clocks whose periods have
+# no common multiple in reach, such as a 908 ps core clock and a 20 ns TCK,
+# between which every path is bounded by set_max_delay or cut
+COMMON_PERIOD_WARNING = re.compile(r"\[WARNING STA-1010\] No common period was found between clocks \S+ and \S+\.")
+TIMER_WARNINGS = set()
+
+
 class SummaryError(Exception):
     pass
 
@@ -80,8 +87,11 @@ def read_paths(path, path_type):
     """The paths of a full report_checks report, each with its slack, arrival and required times in ns."""
     text = read_text(path)
     blocks = re.split(r"^(?=Startpoint: )", text, flags=re.M)
-    if blocks[0].strip():
-        raise SummaryError(f"{path}: text before the first path: '{blocks[0].strip()[:80]}'")
+    for line in blocks[0].splitlines():
+        if COMMON_PERIOD_WARNING.fullmatch(line.strip()):
+            TIMER_WARNINGS.add(line.strip())
+        elif line.strip():
+            raise SummaryError(f"{path}: text before the first path: '{line.strip()[:80]}'")
     paths = []
     for number, block in enumerate(blocks[1:], 1):
         where = f"{path}, path {number}"
@@ -234,6 +244,9 @@ def write(run, report, slack_check, rows, paths):
         for entry in entries:
             lines.append(f"  {ps(entry['slack']):>7}  {entry['arrival'] * 1000:>8.1f}  {entry['group']:<12}  "
                          f"{entry['start']} -> {entry['end']}")
+    if TIMER_WARNINGS:
+        lines += ["", "Timer warnings ahead of the paths"]
+        lines += [f"  {warning}" for warning in sorted(TIMER_WARNINGS)]
     return "\n".join(lines) + "\n"
 
 
