@@ -22,6 +22,29 @@ fujairah_its,setup_slack_ns,0.046254
 fujairah_its,synth_cells,58608
 fujairah_its,timed_endpoints,122586
 fujairah_its,wire_length_um,514730
+fujairah_its_8800,bench_bist_all_end_ns,4915
+fujairah_its_8800,bench_bist_all_start_ns,4741
+fujairah_its_8800,bench_bist_end_ns,5668
+fujairah_its_8800,bench_bist_start_ns,2347
+fujairah_its_8800,bench_cycles,8461
+fujairah_its_8800,bench_hit_latency_cycles,5
+fujairah_its_8800,bench_hit_translations_per_kcycle,1000
+fujairah_its_8800,bench_miss_translations_per_kcycle,364
+fujairah_its_8800,bench_window_end_ns,24053
+fujairah_its_8800,bench_window_start_ns,5893
+fujairah_its_8800,cell_area_um2,10054.1
+fujairah_its_8800,core_area_um2,30382.4
+fujairah_its_8800,die_area_um2,32293.4
+fujairah_its_8800,excepted_endpoints,9074
+fujairah_its_8800,exceptions,18
+fujairah_its_8800,hold_slack_ns,0.005815
+fujairah_its_8800,max_delays_ns,8.724
+fujairah_its_8800,period_ns,0.908
+fujairah_its_8800,power_mw,88.5542
+fujairah_its_8800,setup_slack_ns,0.003349
+fujairah_its_8800,synth_cells,58588
+fujairah_its_8800,timed_endpoints,122586
+fujairah_its_8800,wire_length_um,517176
 fujairah_its_eco,bench_bist_all_end_ns,5476
 fujairah_its_eco,bench_bist_all_start_ns,5284
 fujairah_its_eco,bench_bist_end_ns,6548
