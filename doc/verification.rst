@@ -682,6 +682,29 @@ while a counter is at the top. The equivalence of the patched netlist with the
 resynthesized RTL and with the RTL covers both, since the clear and the reset
 take precedence over saturation in the RTL.
 
+Speed grade 8800
+----------------
+
+The speed grade runs release 1.1's RTL and the same locked testbench. The
+sign-off command runs every bench run at the grade's 908 ps, which it takes
+from the grade's design description, and the latency and throughput goals
+hold there (5 cycles, 1000 translations per 1,000 cycles). The project's
+simulation checks of the grade's final netlist run at the same period:
+``netlist-bist`` runs BIST at 908 ps, and ``workload-power`` and ``ir-modes``
+simulate their workloads at 908 ps and capture at 908 ps.
+
+Each of these checks times ``core_clk`` at the design's port over the whole
+run and fails if any cycle differs from the period asked for by more than
+0.5 ps. A 909 ps period, which the bench's whole-picosecond steps run as
+910 ps, fails in each of them (``check-power-fail``, ``check-ir-modes-fail``,
+``check-sims-fail``). The bench prints the workload and BIST windows in whole
+ns, which at 908 ps fall between clock edges. ``workload-power`` places each
+bound on the nearest falling edge of the measured clock, at most half a cycle
+away, and reports the move. ``ir-modes`` finds the BIST windows from the
+macros' activity and requires the bench's figures to equal them as the bench
+rounds them. The energy of one macro access is the ``[power]`` figure of the
+grade's sign-off settings, which holds for one access a cycle, times the period.
+
 Limits
 ------
 

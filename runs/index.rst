@@ -152,7 +152,28 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - 0 router violations, 0 in judged deck rules
      - 68,326
      - 10,054 cells (sign-off)
-
+   * - :doc:`speed-grade-8800`, release 1.1 at 908 ps
+     - build of the release 1.1 run
+     - extracted final layout, the project's timing against the grade's
+       constraints
+     - -48.5 (project, extracted)
+     - -1,102.3 (``capture``)
+     - +6.5 at FF (project)
+     - 0
+     - not run
+     - 68,326
+     - 10,054 cells (sign-off)
+   * - :doc:`speed-grade-8800`, record run
+     - bc02515
+     - Vt swaps and sizing on the release 1.1 layout, whole sign-off PASS
+       with ``frozen``, every project check passed
+     - +3.3 (sign-off, extracted)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 0
+     - 0 router violations, 0 in judged deck rules
+     - 68,326
+     - 10,054 cells (sign-off)
 .. toctree::
    :hidden:
 
@@ -163,3 +184,4 @@ clock tree is built. Cells are placed cells, fill and taps aside.
    third-route
    closing-pass
    release-1-1
+   speed-grade-8800
