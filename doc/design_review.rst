@@ -396,7 +396,8 @@ layout target.
      - The grade keeps the neighbours' budgets of 1.0 GHz in every mode
        (400/400 ps north, 450/500 ps south, 1.0 ns AXI, 40% of the clock on
        the east edge). Its mode files source ``constraints/base.sdc``
-       unchanged, and only the periods differ.
+       unchanged. Only the periods differ, and the bounds of the two TAP
+       crossings, which follow the core period.
      - Sign-off ``sdc`` and ``slack`` of the grade
    * - SG-02
      - The release 1.1 build applies every ``eco/*.patch``, so a grade patch

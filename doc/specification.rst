@@ -1173,7 +1173,9 @@ The limit is 909 ps. The testbench steps in whole picoseconds, so 908 ps is
 used, whose half period is a whole number, and the timed and the simulated
 period are the same. Uncertainty, derates, port budgets, skew and the other
 targets are release 1.1's. The neighbours' budgets do not scale with the
-period, so the block's own share of each port path takes the whole 92 ps cut.
+period, so the block's own share of each port path takes the whole cut in the
+period (91 ps to the limit, 92 ps at 908 ps). The bounds of the two TAP
+crossings follow the core period.
 The macro power per access each cycle scales with the access rate (3.3 mW per
 256x64, 2.2 mW per 128x64 and 4.95 mW for the 64x256).
 
@@ -1184,13 +1186,14 @@ grade's periods are set in ``constraints/8800/period.sdc``, its modes in
 only the grade's run reads. Its build first rebuilds releases 1.0 and 1.1 and
 holds their final DEFs to their release runs' MD5s.
 
-The repair keeps every cell where release 1.1 placed it and every wire that it
-does not have to change. The logic cells of each setup path at SS that is
+The repair keeps release 1.1's placement, clock trees and wires wherever it
+does not have to change them. The logic cells of each setup path at SS that is
 short of 10 ps are moved one step up the threshold-voltage ladder in place
 (RVT to LVT, LVT to SLVT), round after round. The flavours share footprints
 and pins, so no wire changes. What that leaves short of 5 ps is sized and
-buffered on its own paths with SLVT allowed, only the nets of the changed
-cells are routed again, and hold is repaired as on release 1.1.
+buffered on its own paths with SLVT allowed, and only the nets that the repair
+touched are routed again. Legalization may move a sized cell. Hold is then
+repaired as on release 1.1.
 
 Departures from the reviewed plan
 ---------------------------------

@@ -159,7 +159,7 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - -48.5 (project, extracted)
      - -1,102.3 (``capture``)
      - +6.5 at FF (project)
-     - 0
+     - not recorded
      - not run
      - 68,326
      - 10,054 cells (sign-off)
@@ -170,7 +170,7 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - +3.3 (sign-off, extracted)
      - 0
      - +5.8 at FF (sign-off)
-     - 0
+     - not recorded
      - 0 router violations, 0 in judged deck rules
      - 68,326
      - 10,054 cells (sign-off)

@@ -65,7 +65,7 @@ Hold does not change with the period. On release 1.1 the project's timing
 read 15 ps less setup slack than the sign-off command in ``func`` (+48.8 ps
 against +63.8 ps) and the same in ``capture`` (+43.5 ps against +43.1 ps).
 
-The worst 20 endpoints are of three kinds, and every cell on them but a few
+The worst 20 endpoints are of four kinds, and every cell on them but a few
 was LVT already:
 
 * ``core_rst_n`` to ``fwd_active`` (-48.5 ps), ``res_ready`` (-47.5 ps),
@@ -75,9 +75,10 @@ was LVT already:
   with it. The path is 7 to 11 LVT cells (inverter pairs of the reset tree,
   NOR2x2, AO21x2, the output's gate and buffer). The pin lies at x = 179 um
   on the south edge and the gates at x = 250 um. The reset's input delay
-  counts from the mean clock arrival (257 ps), and ``set_max_delay`` of one
-  period ignores the latency at the output, so the path has 908 - 500 - 257
-  = 151 ps of its own.
+  counts from the mean clock arrival (257 ps in the project's timing, 251 ps
+  in the sign-off command's), and ``set_max_delay`` of one period ignores the
+  latency at the output, so the path has about 908 - 500 - 257 = 151 ps of
+  its own.
 * The counter increments in ``u_regs``, from ``pulse_command[1]`` to
   ``counter[1][31]`` (-43.2 ps) and their kin: 20 to 22 LVT cells (full
   adders, OR and AND trees, the saturation AO33), within 20 um around
@@ -85,6 +86,9 @@ was LVT already:
 * The walk address, from ``u_slots.walk_grant[8]`` (x = 169 um) to
   ``u_walker.walk_req_addr[27..47]`` (x = 100 um): 19 to 21 cells, one RVT
   OA222x2 among LVT, running 70 um west along the core.
+* The retire decision into a slot, from ``u_lookup.retire[151]`` (x = 137 um)
+  to ``u_slots.g_slot[23].state[2]`` (x = 174 um), -36.5 ps: 22 cells, two
+  RVT AO32 and AO33 among LVT.
 
 Among the other kinds, the worst path into a macro ran from
 ``u_lookup.s1[139]`` (x = 66 um) to ``we_in`` of ``u_trans_cache.u_way1``
@@ -99,14 +103,17 @@ Route
 
 The grade is repaired on release 1.1's routed layout, not placed again:
 
-* Only 115 endpoints fail, by at most 48.5 ps, and hold has margin at both
-  corners.
+* Only 60 endpoints fail, by at most 48.5 ps: 55 in ``func`` and ``bist``,
+  which fail alike, and the 5 reset port paths in ``capture``. Hold has
+  margin at both corners.
 * The failing logic is LVT, and its SLVT twin of the same size has the same
-  footprint and pins. A swap in place needs no new route, and every cell,
+  footprint and pins. A swap in place needs no new route, and the placement,
   the clock trees, the chains and the grid stay as signed off, which a new
   placement would open again.
-* No failing path is a macro's access path or too deep for the period: the
-  deepest, at 22 cells, needed no more than the Vt step.
+* No failing path is too deep for the period: the deepest, at 22 cells,
+  needed no more than the Vt step. The two that fail into a macro end at its
+  write enable after 19 cells of logic, and no path out of a macro fails, so
+  no macro's access path binds.
 
 No macro moved, and the RTL is release 1.1's.
 
@@ -132,8 +139,9 @@ the slots lie::
 
 *The reset's port paths.* After the swap every cell of the ``core_rst_n``
 paths was SLVT, and three of them still missed (``fwd_active`` -7.3 ps,
-``res_ready``, ``mreq_valid``). These attempts were made, each judged on the
-project's timing before routing:
+``res_ready``, ``mreq_valid``). These attempts were made in trial runs of the
+stage on release 1.1's layout, each judged on the project's timing before
+routing:
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +166,13 @@ project's timing before routing:
 
 The fifth is the stage's repair. It sized the reset's input buffer
 (BUFx2 to BUFx6f), the two inverters behind it (to INVx8 and INVx11) and
-three cells of the tree. The repair also takes up the wires of the nets whose
-changes it tries and takes back (559 here), so the stage routes every signal
-net without wires again with the touched ones, 569 nets in all, with the
-untouched port nets held. The router left no violation and nothing to take
-back::
+three cells of the tree, one of them (``rebuffer5205``) back to LVT, and
+legalization moved one of the sized cells (``rebuffer9226``) by 0.27 um. The
+repair also takes up the wires of nets whose changes it tries and takes back
+(the router warns of 560 nets), so the stage routes every signal net without
+wires again with the nets of the changed cells: 569 nets, of which 9 still
+had wires, with the untouched port nets held. The router left no violation
+and nothing to take back::
 
     grade_setup: 6 cells sized, 0 moved, 0 added
     grade_setup: 559 more nets without wires after the repair
@@ -236,16 +246,17 @@ IR workload and the IR drop are the sign-off command's.
      - 68,326
    * - Cells changed
      - 277 added, 93 swapped to SLVT
-     - 575 swapped to SLVT, 56 to LVT, 6 sized, none added
+     - 631 swapped (575 to SLVT, 56 to LVT), 6 sized (one back to LVT), none
+       added
    * - SLVT share
      - 100 cells (0.1%)
      - 674 cells (1.0%)
    * - Hold buffers
      - 3,308, all from release 1.0
      - 3,308, none added
-   * - Cell area, utilization of the core with the macros
-     - 10,054 um2, 59.6%
-     - 10,054 um2, 59.6%
+   * - Cell area, utilization of the core with the macros (sign-off)
+     - 10,054 um2, 59.5%
+     - 10,054 um2, 59.5%
    * - Clock insertion (mean of the registers), SS / FF
      - 232.4 / 134.4 ps
      - 232.5 / 134.5 ps
@@ -278,11 +289,15 @@ What failed or went unchecked
   with its input delay counted from the mean clock arrival (257 ps) and the
   output's clock latency ignored. The project's timing read +3.0 ps on the
   final layout, the sign-off command +3.3 ps.
-* The repair took up the wires of 559 nets whose changes it tried and took
-  back, and those nets were routed again with the nine that it changed. The
-  sign-off command finds 198 nets whose routing differs from release 1.1's.
-* The first whole sign-off run of the grade failed ``grid``: 783,080 supply
-  pins were on no net. Release 1.1's layout comes back from DEF with no
+* The repair took up the wires of about 560 nets whose changes it tried and
+  took back, and those nets were routed again with the nets of the changed
+  cells. The sign-off command finds 198 nets whose routing differs from
+  release 1.1's. The grade's ``frozen`` check keeps ports, pins, pin order and
+  outline; placement and the clock trees are not in it, and one sized cell
+  moved.
+* The first whole sign-off run of the grade, on the build of c2988cc, failed
+  ``grid``: 783,080 supply pins were on no net. That run was stopped and its
+  folder not kept. Release 1.1's layout comes back from DEF with no
   connection rules, so the supply connection after the repair's fill did
   nothing, and the DEF lost its wildcard supply connection. The rules are now
   given again before each such connection (bc02515), in the hold repair too,
@@ -300,7 +315,8 @@ What failed or went unchecked
   -380 to +252 ps, listed in its report).
 * Equivalence is proved with ``scan_en`` and ``scan_mode`` at 0, and 33 of
   40,504 compare points of the ``rtl`` check rest on 20,000 random cycles.
-  The timing models were compared with flat timing at SS in ``func`` only.
+  The timing model read back in a top was compared with flat timing at SS in
+  ``func`` only.
 * The sign-off settings of release 1.1 were split (its modes and ``[power]``
   moved to ``signoff/grade_8000.toml``, with no change of content) after its
   release run. The split configuration was validated, and CI runs its

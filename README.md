@@ -30,7 +30,8 @@ exactly), `reg_clk` at 1.816 ns and the neighbours' port budgets of 1.0 GHz.
 Its RTL is release 1.1's, with no patch of its own. Its layout is release
 1.1's routed layout, repaired in place: 631 logic cells moved up the Vt
 ladder (575 to SLVT) and 6 sized on the reset's port paths, with only the
-changed nets routed again (see the run record "Speed grade 8800").
+569 nets that the repair touched routed again (see the run record "Speed
+grade 8800").
 
 `make grade` builds it in `build/fujairah_its_8800/`: it rebuilds releases 1.0
 and 1.1, holds their final DEFs to the MD5s in `eco/start.md5` and
@@ -54,31 +55,31 @@ Nothing is open in `signoff/pending`. The record is "Speed grade 8800" in
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| Clocks | `core_clk` at most 909 ps in `func`, `capture`, `bist`; 5 ns in `shift`; `reg_clk` twice `core_clk`; `tap_tck` 20 ns | 908 ps, 1.816 ns and 20 ns, set in `constraints/8800/period.sdc`; the bench runs at 908 ps | 6d1dd63, record run (sign-off sdc, bench) |
-| Port budgets | the neighbours' budgets of 1.0 GHz in every mode | 400/400 ps north, 450/500 ps south, 1.0 ns AXI, 40% east, as in release 1.1 | 6d1dd63, record run (sign-off sdc) |
-| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 | +21.2 ps in `func` and `bist` (north input `cmd_valid`); +3.3 ps in `capture`, the reset's bounded path to `mreq_valid` | 6d1dd63, record run (sign-off slack, timing-summary) |
-| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | 6d1dd63, record run (sign-off slack) |
-| Hold at SS and FF, every mode | slack of at least 0 | +5.8 ps at FF, +29.7 ps at SS, 0 failing endpoints, no hold buffer added | 6d1dd63, record run (sign-off slack, timing-summary) |
-| Outline, pins, pin order, bump map | release 1.1's (`frozen`; die area a locked goal) | 0 changes to ports, pins, pin order or outline; die 355.968 x 90.720 um, `die_area_um2` 32,293.4; the pin order of both neighbours equal to release 1.1's (957 lines); the same bump points | 6d1dd63, record run (sign-off frozen and goals, pin-order-1-1) |
-| Releases 1.0 and 1.1 unchanged | final DEF MD5s 7b1d165c... and c59abcf3... | both rebuilt and equal in every grade build | 6d1dd63, record run (check-start, check-release-1-1) |
-| All-hit latency, ingress register to forward register | at most 7 cycles | 5 cycles | 6d1dd63, record run (sign-off bench) |
-| All-hit throughput | at least 1000 per 1,000 cycles | 1000 | 6d1dd63, record run (sign-off bench) |
-| Clock skew, all sinks with macros | 80 ps | 44.1 ps at SS, 32.0 ps at FF | 6d1dd63, record run (clock-report-final) |
-| reg_clk against the mean core_clk insertion | within 20 ps | -7.1 ps at SS, -2.7 ps at FF | 6d1dd63, record run (clock-report-final) |
-| SLVT share | at most 35% of cells | 1.0% (674 of 68,326 cells) | 6d1dd63, record run (slvt-final) |
-| Static IR at the heavier workload's power at 1.1 GHz | 2.4% per rail | 1.80% (12.6 mV) on concurrent BIST, 88.6 mW | 6d1dd63, record run (sign-off power, ir) |
-| Power of the two workloads, at TT | the heavier is the IR workload | concurrent BIST 54.2 mW over its 192 cycles, all-hit 52.3 mW over 20,000 cycles: BIST heavier by 3.6% | 6d1dd63, record run (workload-power) |
-| Static IR of every mode at its own power | 2.4% for all-hit and BIST; shift and capture reported | all-hit 0.99%, BIST 0.98%, shift 0.30%, capture at 1.1 GHz 0.76%, worst rail each | 6d1dd63, record run (ir-modes) |
-| Scan chains | 16, none more than 1% over the average; a lockup latch at each clock change | release 1.1's: 16 of 804 to 805 flops (0.09% from the average), 16 lockup latches | 6d1dd63, record run (floorplan-final) |
-| Scan wire | under 4% of routed signal wire | 3.38% (17.5 of 517.2 mm) | 6d1dd63, record run (scan-wire) |
-| Scan shift and memory BIST on the final netlist | shift every chain; BIST at 1.1 GHz passes and names a failing macro | every chain shifts; BIST at 908 ps passes and names each of the 11 macros | 6d1dd63, record run (scan-shift, netlist-bist) |
+| Clocks | `core_clk` at most 909 ps in `func`, `capture`, `bist`; 5 ns in `shift`; `reg_clk` twice `core_clk`; `tap_tck` 20 ns | 908 ps and 1.816 ns, set in `constraints/8800/period.sdc`, and 20 ns; the bench runs at 908 ps | bc02515, record run (sign-off sdc, bench) |
+| Port budgets | the neighbours' budgets of 1.0 GHz in every mode | 400/400 ps north, 450/500 ps south, 1.0 ns AXI, 40% east, as in release 1.1 | bc02515, record run (sign-off sdc) |
+| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 | +21.2 ps in `func` and `bist` (north input `cmd_valid`); +3.3 ps in `capture`, the reset's bounded path to `mreq_valid` | bc02515, record run (sign-off slack, timing-summary) |
+| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | bc02515, record run (sign-off slack) |
+| Hold at SS and FF, every mode | slack of at least 0 | +5.8 ps at FF, +29.7 ps at SS, 0 failing endpoints, no hold buffer added | bc02515, record run (sign-off slack, timing-summary) |
+| Outline, pins, pin order, bump map | release 1.1's (`frozen`; die area a locked goal) | 0 changes to ports, pins, pin order or outline; die 355.968 x 90.720 um, `die_area_um2` 32,293.4; the pin order of both neighbours equal to release 1.1's (957 lines); the same bump points | bc02515, record run (sign-off frozen and goals, pin-order-1-1) |
+| Releases 1.0 and 1.1 unchanged | final DEF MD5s 7b1d165c... and c59abcf3... | both rebuilt and equal in the record build | bc02515, record run (check-start, check-release-1-1) |
+| All-hit latency, ingress register to forward register | at most 7 cycles | 5 cycles | bc02515, record run (sign-off bench) |
+| All-hit throughput | at least 1000 per 1,000 cycles | 1000 | bc02515, record run (sign-off bench) |
+| Clock skew, all sinks with macros | 80 ps | 44.1 ps at SS, 32.0 ps at FF | bc02515, record run (clock-report-final) |
+| reg_clk against the mean core_clk insertion | within 20 ps | -7.1 ps at SS, -2.7 ps at FF | bc02515, record run (clock-report-final) |
+| SLVT share | at most 35% of cells | 1.0% (674 of 68,326 cells) | bc02515, record run (slvt-final) |
+| Static IR at the heavier workload's power at 1.1 GHz | 2.4% per rail | 1.80% (12.6 mV) on concurrent BIST, 88.6 mW | bc02515, record run (sign-off power, ir) |
+| Power of the two workloads, at TT | the heavier is the IR workload | concurrent BIST 54.2 mW over its 192 cycles, all-hit 52.3 mW over 20,000 cycles: BIST heavier by 3.6% | bc02515, record run (workload-power) |
+| Static IR of every mode at its own power | 2.4% for all-hit and BIST; shift and capture reported | all-hit 0.99%, BIST 0.98%, shift 0.30%, capture at 1.1 GHz 0.76%, worst rail each | bc02515, record run (ir-modes) |
+| Scan chains | 16, none more than 1% over the average; a lockup latch at each clock change | release 1.1's: 16 of 804 to 805 flops (0.09% from the average), 16 lockup latches | bc02515, record run (floorplan-final) |
+| Scan wire | under 4% of routed signal wire | 3.38% (17.5 of 517.2 mm) | bc02515, record run (scan-wire) |
+| Scan shift and memory BIST on the final netlist | shift every chain; BIST at 1.1 GHz passes and names a failing macro | every chain shifts; BIST at 908 ps passes and names each of the 11 macros | bc02515, record run (scan-shift, netlist-bist) |
 | Reset from X | no control output unknown | none, on the 1.0 RTL and the grade's final netlist | 8d1d189 on the record build (reset-x) |
-| Counter saturation | as release 1.1 | 126 cases pass on the 1.1 RTL, its netlist and the grade's netlist | 6d1dd63, record run (counter-saturate) |
-| Coverage and mutants | 90% of lines and branches; the sign-off command's draw | 99.8% of lines, 98.6% of branches; mutants 29 of 30, 19 of 20 control, release 1.1's survivors | 6d1dd63, record run (sign-off coverage, mutants) |
-| Routing, DRC and LVS | no class of error beyond a stock block's | 0 router violations, 0 markers in judged deck rules, LVS with 0 shorts and 0 opens | 6d1dd63, record run (sign-off routing, drc, lvs) |
-| Equivalence | `equiv` with the 1.1 synthesis, `rtl` with the 1.1 RTL | both pass, with `scan_en` and `scan_mode` at 0 | 6d1dd63, record run (sign-off equiv, rtl) |
-| Hand-off views | every view built and read back, SDC among them | 24 views in `build/fujairah_its_8800/handoff/`, every read-back passed | 6d1dd63, record run (handoff) |
-| Sign-off, four modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `lock`, `goals` and `frozen` among them | 6d1dd63, record run |
+| Counter saturation | as release 1.1 | 126 cases pass on the 1.1 RTL, its netlist and the grade's netlist | bc02515, record run (counter-saturate) |
+| Coverage and mutants | 90% of lines and branches; the sign-off command's draw | 99.8% of lines, 98.6% of branches; mutants 29 of 30, 19 of 20 control, release 1.1's survivors | bc02515, record run (sign-off coverage, mutants) |
+| Routing, DRC and LVS | no class of error beyond a stock block's | 0 router violations, 0 markers in judged deck rules, LVS with 0 shorts and 0 opens | bc02515, record run (sign-off routing, drc, lvs) |
+| Equivalence | `equiv` with the 1.1 synthesis, `rtl` with the 1.1 RTL | both pass, with `scan_en` and `scan_mode` at 0 | bc02515, record run (sign-off equiv, rtl) |
+| Hand-off views | every view built and read back, SDC among them | 24 views in `build/fujairah_its_8800/handoff/`, every read-back passed | bc02515, record run (handoff) |
+| Sign-off, four modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `lock`, `goals` and `frozen` among them | bc02515, record run |
 
 
 ### Release 1.1, the 1.0 GHz grade
