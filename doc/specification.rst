@@ -1175,9 +1175,9 @@ period are the same. Uncertainty, derates, port budgets, skew and the other
 targets are release 1.1's. The neighbours' budgets do not scale with the
 period, so the block's own share of each port path takes the whole cut in the
 period (91 ps to the limit, 92 ps at 908 ps). The bounds of the two TAP
-crossings follow the core period.
-The macro power per access each cycle scales with the access rate (3.3 mW per
-256x64, 2.2 mW per 128x64 and 4.95 mW for the 64x256).
+crossings follow the core period. The macro power per access each cycle
+scales with the access rate (3.3 mW per 256x64, 2.2 mW per 128x64 and 4.95 mW
+for the 64x256).
 
 The RTL is release 1.1's, and no patch is applied for the grade. The layout
 is release 1.1's, repaired on its routed database (``make grade``). The
