@@ -191,7 +191,10 @@ SIGNOFF PASS with 29 checks passed, ``frozen`` and ``goals`` among them, and
 wrote the grade's rows of ``runs/signoff.csv``. Every project check of
 ``make signoff`` passed on that build, ``reset-x`` and ``timing-summary``
 after the fixes of 8d1d189 and 27a7f72 (see `What failed or went
-unchecked`_)::
+unchecked`_). On the same build, ``check-power-fail``, ``check-ir-modes-fail``
+and ``check-sims-fail`` failed each case as they must, the 909 ps period
+(simulated as 910 ps) among them, and ``check-timing-summary-fail`` failed
+both its cases::
 
     PASS  frozen       4 of 4 items passed
     PASS  slack        96 of 96 items passed
