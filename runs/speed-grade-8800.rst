@@ -323,6 +323,11 @@ What failed or went unchecked
 * The sign-off settings of release 1.1 were split (its modes and ``[power]``
   moved to ``signoff/grade_8000.toml``, with no change of content) after its
   release run. The split configuration was validated, and CI runs its
-  ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks; no
-  whole release 1.1 sign-off ran on it.
+  ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks. A run
+  of ``lock``, ``frozen``, ``slack``, ``power`` and ``ir`` alone on release
+  1.1's rebuilt layout (in the clone of bc02515) gave the release 1.1 record's
+  figures exactly: setup +43.1 ps, hold +5.9 ps, 80.6 mW, IR 1.64%, 277
+  cells added. Its ``goals`` check failed there only for want of the figures of
+  the checks left out. No whole release 1.1 sign-off ran on the split
+  configuration.
 * No ATPG, and the ID register is not bumped for the grade.
