@@ -173,7 +173,18 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - not recorded
      - 0 router violations, 0 in judged deck rules
      - 68,326
+     - 10,054 cells (sign-off)   * - :doc:`speed-grade-8800`, release 1.2
+     - 6d1dd63
+     - Vt swaps and sizing on the release 1.1 layout, whole sign-off PASS
+       with ``--release``, every project check passed
+     - +3.3 (sign-off, extracted)
+     - 0
+     - +5.8 at FF (sign-off)
+     - not recorded
+     - 0 router violations, 0 in judged deck rules
+     - 68,326
      - 10,054 cells (sign-off)
+
 .. toctree::
    :hidden:
 

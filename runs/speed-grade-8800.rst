@@ -283,6 +283,26 @@ IR workload and the IR drop are the sign-off command's.
      - 3.38% (17.5 of 517.2 mm)
 
 
+Release run
+-----------
+
+Release 1.2 is ``make signoff SIGNOFF_RUN=fujairah_its_8800
+SIGNOFF_ARGS=--release`` from a clean clone of 6d1dd63, which carries the
+record, placed beside the lock. The clone rebuilt release 1.0 and release 1.1
+and held them to their MD5s, built the grade and ran the sign-off command with
+every project check beside it::
+
+    check-start: build/fujairah_its/final.def is release 1.0's, MD5 7b1d165c21f4b5e16a4f140cf823e530
+    check-release-1-1: build/fujairah_its_eco/final.def is release 1.1's, MD5 c59abcf3dd31c8baaaa3078d755a627f
+    PASS  frozen       4 of 4 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       25 of 25 items passed
+    SIGNOFF PASS fujairah_its_8800: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every project check passed, ``timing-summary`` among them, and its timing
+summary equals the record run's. The grade's final DEF is byte-identical to
+the record build's (MD5 38fd51cce20273cadaff2f9db6c37788).
+
 What failed or went unchecked
 -----------------------------
 

@@ -23,8 +23,9 @@ repository carries two speed grades of it behind one abstract: release 1.1 at
 
 ### Speed grade 8800, 1.1 GHz
 
-The speed grade 8800 is release 1.1's function behind release 1.1's outline,
-pins, pin order and bump map, signed off with `core_clk` at 908 ps (the limit
+Release 1.2 adds the speed grade 8800. It is release 1.1's function behind
+release 1.1's outline, pins, pin order and bump map, signed off with
+`core_clk` at 908 ps (the limit
 is 909 ps; the testbench steps in whole picoseconds, and 908 ps halves
 exactly), `reg_clk` at 1.816 ns and the neighbours' port budgets of 1.0 GHz.
 Its RTL is release 1.1's, with no patch of its own. Its layout is release
@@ -48,6 +49,16 @@ which only the grade's run reads.
   them, and wrote the grade's rows of `runs/signoff.csv` (6d1dd63). Every
   project check of `make signoff` passed on that build, `reset-x` and
   `timing-summary` after the fixes of 8d1d189 and 27a7f72.
+- Release 1.2, the speed grade 8800: `make signoff SIGNOFF_RUN=fujairah_its_8800
+  SIGNOFF_ARGS=--release` from a clean clone of commit 6d1dd63, which carries
+  that record, placed beside the lock. It gave SIGNOFF PASS with 30 checks
+  passed and the release bars applied, `lock`, `goals`, `frozen` and `record`
+  among them (25 figures within 2% of `runs/signoff.csv`), and every project
+  check and the hand-off views passed. In the same clone the rebuilt releases
+  1.0 and 1.1 kept their final DEF MD5s (7b1d165c21f4b5e16a4f140cf823e530 and
+  c59abcf3dd31c8baaaa3078d755a627f), and the grade's final DEF is
+  byte-identical to the record build's, so the figures of the table below hold
+  for both.
 
 Nothing is open in `signoff/pending`. The record is "Speed grade 8800" in
 [runs/](runs/index.rst), and the grade's layout is
@@ -80,11 +91,12 @@ Nothing is open in `signoff/pending`. The record is "Speed grade 8800" in
 | Equivalence | `equiv` with the 1.1 synthesis, `rtl` with the 1.1 RTL | both pass, with `scan_en` and `scan_mode` at 0 | bc02515, record run (sign-off equiv, rtl) |
 | Hand-off views | every view built and read back, SDC among them | 24 views in `build/fujairah_its_8800/handoff/`, every read-back passed | bc02515, record run (handoff) |
 | Sign-off, four modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `lock`, `goals` and `frozen` among them | bc02515, record run |
+| Release 1.2, the speed grade 8800 | SIGNOFF PASS with `--release` from a clean clone beside the lock | SIGNOFF PASS, 30 checks passed, `frozen`, `goals`, `lock` and `record` among them; every project check and the hand-off views passed; release 1.1's final DEF MD5 c59abcf3dd31c8baaaa3078d755a627f | 6d1dd63, release run |
 
 
 ### Release 1.1, the 1.0 GHz grade
 
-Release 1.1 is the current release at 1.0 GHz. In it the five error and drop counters
+Release 1.1 is the 1.0 GHz grade, which release 1.2 leaves as it was. In it the five error and drop counters
 (`RANGE_DROPS`, `UNMAPPED`, `MEM_ERRORS`, `PROTOCOL_ERRORS`, `CMD_ERRORS`) stop
 at 0xFFFF_FFFF instead of wrapping. It was made as an ECO on the routed layout
 of release 1.0: the frozen RTL and scripts stay as they are, the RTL change is
