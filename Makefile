@@ -241,12 +241,14 @@ define project_check
 	tail -2 $(SIGNOFF_OUT)-checks/$(1).log
 endef
 
-# The checks of the layout run beside the sign-off command, and the timing
-# summary reads its reports after it
+# The hand-off views are built before the sign-off command, which compares
+# them with the kit. The checks of the layout run beside it, and the timing
+# summary reads its reports after it.
 signoff:
 	rm -rf $(START) $(ECO_RESULTS) $(GRADE_RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
 	$(MAKE) RUN=$(SIGNOFF_RUN) final $(if $(filter $(GRADE_RUN),$(SIGNOFF_RUN)),$(GRADE_RESULTS)/design.json,synth) \
 	  $(if $(filter $(ECO_RUN),$(SIGNOFF_RUN)),$(ECO_RESULTS)/design.json)
+	$(if $(filter $(ECO_RUN) $(GRADE_RUN),$(SIGNOFF_RUN)),$(MAKE) RUN=$(SIGNOFF_RUN) handoff-views)
 	@mkdir -p $(SIGNOFF_OUT)-checks; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
 	  $(foreach check,$(LAYOUT_CHECKS),$(call project_check,$(check));) \

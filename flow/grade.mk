@@ -83,7 +83,7 @@ path-survey:
 PIN_ORDER_1_1 := $(GRADE_RESULTS)/pin_order_1_1
 pin-order-1-1: $(HANDOFF)/pins_root_complex.csv $(HANDOFF)/pins_mesh_stop.csv
 	@mkdir -p $(PIN_ORDER_1_1)
-	$(PYTHON) flow/pin_order.py --def $(ECO_RESULTS)/final.def --north $(PIN_ORDER_1_1)/pins_root_complex.csv \
+	$(PYTHON) flow/pin_order.py --def $(ECO_RESULTS)/final.def --title "$(HANDOFF_TITLE)" --north $(PIN_ORDER_1_1)/pins_root_complex.csv \
 	  --south $(PIN_ORDER_1_1)/pins_mesh_stop.csv
 	diff $(PIN_ORDER_1_1)/pins_root_complex.csv $(HANDOFF)/pins_root_complex.csv
 	diff $(PIN_ORDER_1_1)/pins_mesh_stop.csv $(HANDOFF)/pins_mesh_stop.csv

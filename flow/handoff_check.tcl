@@ -168,8 +168,10 @@ proc run_check {check} {
         if {[string match "*get_pins*" $line] || [string match "current_design *" $line]} {
           continue
         }
-        if {[regexp {^set_max_delay .*-from \[get_ports \{(\S+)\}\]} $line -> port]} {
-          lappend skipped $port
+        if {[regexp {^set_max_delay .*-from } $line]} {
+          foreach {- port} [regexp -all -inline {get_ports \{(\S+)\}} $line] {
+            lappend skipped $port
+          }
         }
         lappend lines $line
       }
@@ -180,13 +182,15 @@ proc run_check {check} {
       close $stream
       read_sdc $sdc
 
-      # The model's delay arcs are written without the block's derates, and its
-      # setup and hold arcs with them, so the constraints' derates stay on it
+      # Compare the worst setup and the worst hold slack of each port. The
+      # model's delay arcs are written without the block's derates, and its
+      # setup and hold arcs with them, so the constraints' derates stay on it.
       set tolerance $::env(TOLERANCE)
       set report [open $::env(REPORT) w]
+      puts $report [format "# %-14s %-6s %-5s %10s %10s %8s" port direction check flat model difference]
       set stream [open $::env(FLAT)]
-      set worst 0.0
-      set worst_port ""
+      set worst {max 0.0 min 0.0}
+      set worst_port {max "" min ""}
       set compared 0
       set missing {}
       foreach line [split [string trim [read $stream]] "\n"] {
@@ -199,31 +203,39 @@ proc run_check {check} {
           lappend missing $name
           continue
         }
-        set model_max [dict get [port_slacks $port] max]
-        if {[llength $model_max] != [llength $flat_max]} {
-          lappend missing "$name ([llength $flat_max] flat, [llength $model_max] model)"
-          continue
-        }
-        foreach flat $flat_max model $model_max {
+        set model_slacks [port_slacks $port]
+        foreach side {max min} flat_list [list $flat_max $flat_min] {
+          set model_list [dict get $model_slacks $side]
+          if {![llength $flat_list] && ![llength $model_list]} {
+            continue
+          }
+          if {![llength $flat_list] || ![llength $model_list]} {
+            lappend missing "$name $side ([llength $flat_list] flat, [llength $model_list] model)"
+            continue
+          }
+          set flat [tcl::mathfunc::min {*}$flat_list]
+          set model [tcl::mathfunc::min {*}$model_list]
           set difference [expr {$model - $flat}]
-          puts $report [format "%-16s %-6s %10.2f %10.2f %+8.2f" $name $direction $flat $model $difference]
-          if {abs($difference) > abs($worst)} {
-            set worst $difference
-            set worst_port $name
+          puts $report [format "%-16s %-6s %-5s %10.2f %10.2f %+8.2f" $name $direction \
+            [expr {$side eq "max" ? "setup" : "hold"}] $flat $model $difference]
+          if {abs($difference) > abs([dict get $worst $side])} {
+            dict set worst $side $difference
+            dict set worst_port $side $name
           }
           incr compared
         }
       }
       close $stream
       close $report
-      puts [format "handoff_check: model: %d setup and clock-to-output slacks compared; %s left out (exceptions from the port)" \
-        $compared [join $skipped ", "]]
+      puts [format "handoff_check: model: %d worst setup and hold slacks of the ports compared; %s left out (exceptions from the port)" \
+        $compared [join [lsort -unique $skipped] ", "]]
       if {[llength $missing]} {
         puts "handoff_check: model: not timed alike: [lrange $missing 0 9]"
       }
-      verdict [expr {$compared > 0 && ![llength $missing] && abs($worst) <= $tolerance}] \
-        [format "[file tail $::env(LIB)] with [file tail $::env(LEF)]: %d ports not timed alike, largest difference to flat timing %+.2f ps at %s, tolerance %.1f ps" \
-          [llength $missing] $worst $worst_port $tolerance]
+      set largest [expr {max(abs([dict get $worst max]), abs([dict get $worst min]))}]
+      verdict [expr {$compared > 0 && ![llength $missing] && $largest <= $tolerance}] \
+        [format "[file tail $::env(LIB)] with [file tail $::env(LEF)]: %d ports not timed alike, largest difference to flat timing %+.2f ps setup at %s, %+.2f ps hold at %s, tolerance %.1f ps" \
+          [llength $missing] [dict get $worst max] [dict get $worst_port max] [dict get $worst min] [dict get $worst_port min] $tolerance]
     }
 
     default {

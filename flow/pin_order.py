@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", type=Path, help="placed layout whose pins are written")
 parser.add_argument("--north", type=Path, required=True, help="pin order for the root complex")
 parser.add_argument("--south", type=Path, required=True, help="pin order for the mesh stop")
+parser.add_argument("--title", help="first line, a comment")
 parser.add_argument("--check-lef", type=Path, help="read the two files back against this abstract's pins")
 arguments = parser.parse_args()
 FIELDS = ["pin", "direction", "layer", "offset_um"]
@@ -84,6 +85,8 @@ if arguments.def_file:
                                          (arguments.south, edges(pins, die)[1], "south", "mesh stop")):
         path.parent.mkdir(parents=True, exist_ok=True)
         with path.open("w", newline="") as stream:
+            if arguments.title:
+                stream.write(f"# {arguments.title}\n")
             writer = csv.writer(stream)
             writer.writerow(FIELDS)
             for name in names:
@@ -99,7 +102,7 @@ if arguments.check_lef:
         if not path.is_file():
             fail(f"{path} is missing")
         with path.open(newline="") as stream:
-            rows = list(csv.DictReader(stream))
+            rows = list(csv.DictReader(line for line in stream if not line.startswith("#")))
         if not rows or list(rows[0]) != FIELDS:
             problems.append(f"{path.name}: columns are not {', '.join(FIELDS)}")
             continue

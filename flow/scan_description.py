@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", type=Path, required=True)
 parser.add_argument("--top", default="fujairah_its")
 parser.add_argument("--out", type=Path, required=True, help="STIL file")
+parser.add_argument("--title", help="first line, a comment")
 parser.add_argument("--stitched", type=Path, help="the stitcher's chain list, compared where given")
 parser.add_argument("--shift-period", type=float, default=5.0, help="shift clock period in ns")
 parser.add_argument("--capture-period", type=float, default=1.0, help="capture clock period in ns")
@@ -190,7 +191,7 @@ if arguments.stitched:
 
 # Write STIL (IEEE 1450)
 lengths = [len(data["flops"]) for data in chains]
-lines = ['STIL 1.0;', '',
+lines = ([f'// {arguments.title}'] if arguments.title else []) + ['STIL 1.0;', '',
          'Header {',
          f'  Title "{arguments.top} scan chains";',
          f'  Source "traced on {arguments.netlist.name}";',

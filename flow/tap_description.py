@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 parser = argparse.ArgumentParser()
 parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
 parser.add_argument("--out", type=Path, required=True, help="JSON file")
+parser.add_argument("--title", help="first key, generated_by")
 parser.add_argument("--table", action="store_true", help="also print the documents' tables")
 arguments = parser.parse_args()
 
@@ -155,7 +156,7 @@ for element in range(last_element + 1):
 march_cycles = sum(item["cycles"] for item in elements)
 
 description = {
-    "generated_by": "flow/tap_description.py from rtl/its_tap.sv, rtl/its_mbist.sv, rtl/its_sync.sv, rtl/its_pkg.sv and rtl/fujairah_its.sv",
+    "generated_by": (f"{arguments.title}: " if arguments.title else "") + "flow/tap_description.py from rtl/its_tap.sv, rtl/its_mbist.sv, rtl/its_sync.sv, rtl/its_pkg.sv and rtl/fujairah_its.sv",
     "ports": {"tck": "tap_tck", "tms": "tap_tms", "tdi": "tap_tdi", "tdo": "tap_tdo", "trst_n": "tap_trst_n"},
     "instruction_register": {
         "length": ir_length,
@@ -197,7 +198,8 @@ description = {
     },
 }
 arguments.out.parent.mkdir(parents=True, exist_ok=True)
-arguments.out.write_text(json.dumps(description, indent=2) + "\n")
+# Put the first key on the first line, so that the file says there what made it
+arguments.out.write_text(re.sub(r"^\{\n\s+", "{", json.dumps(description, indent=2)) + "\n")
 say(f"wrote {arguments.out}: IR {ir_length} bits, {len(description['instructions'])} instructions, "
     f"BIST_STATUS {dr_lengths['BIST_STATUS']} bits, March C- {march_cycles} cycles")
 

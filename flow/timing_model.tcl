@@ -74,7 +74,7 @@ dict for {key arrival} $references {
 }
 
 # Write the stand-alone constraints and the model's copy without driving cells
-set title "# Fujairah-ITS $mode mode at [string toupper $corner], port references resolved to clock arrivals"
+set title "# $::env(TITLE): Fujairah-ITS $mode mode at [string toupper $corner], port references resolved to clock arrivals"
 set numeric_sdc $handoff/sdc/fujairah_its_${mode}_$corner.sdc
 set stream [open $numeric_sdc w]
 puts $stream $title
@@ -159,6 +159,19 @@ if {[dict size $exceptions]} {
 }
 puts [format "timing_model: %s %s worst setup %.1f ps, hold %.1f ps" $mode $corner \
   [worst_slack -max -scene numeric] [worst_slack -min -scene numeric]]
+
+# Report the reset pins' own delay on their worst path, which the model
+# cannot carry, for the chip's reset timing
+foreach reset {core_rst_n reg_rst_n} {
+  set path [lindex [find_timing_paths -from [get_ports $reset] -path_delay max -scene numeric] 0]
+  if {$path eq ""} {
+    error "no timed path from $reset"
+  }
+  set points [get_property $path points]
+  set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  puts [format "timing_model: %s %s %s worst path %.1f ps from the pin to %s, slack %.1f ps" $mode $corner $reset \
+    $delay [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
 
 # Write the model from the constraints without driving cells
 read_sdc -mode model $model_sdc

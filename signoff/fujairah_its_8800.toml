@@ -14,3 +14,24 @@ gds = "build/fujairah_its_8800/final.gds"
 [frozen]
 start = "build/fujairah_its_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# The hand-off kit: each committed view equals the one this build writes
+[[rebuilt]]
+committed = "kit/grade_8800/lib/*.lib"
+built = "build/fujairah_its_8800/handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "kit/grade_8800/sdc/*.sdc"
+built = "build/fujairah_its_8800/handoff/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "kit/grade_8800/*.csv"
+built = "build/fujairah_its_8800/handoff/*.csv"
+
+[[rebuilt]]
+committed = "kit/grade_8800/fujairah_its.stil"
+built = "build/fujairah_its_8800/handoff/fujairah_its.stil"
+
+[[rebuilt]]
+committed = "kit/grade_8800/fujairah_its_tap.json"
+built = "build/fujairah_its_8800/handoff/fujairah_its_tap.json"

@@ -28,3 +28,24 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The hand-off kit: each committed view equals the one this build writes
+[[rebuilt]]
+committed = "kit/grade_8000/lib/*.lib"
+built = "build/fujairah_its_eco/handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "kit/grade_8000/sdc/*.sdc"
+built = "build/fujairah_its_eco/handoff/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "kit/grade_8000/*.csv"
+built = "build/fujairah_its_eco/handoff/*.csv"
+
+[[rebuilt]]
+committed = "kit/grade_8000/fujairah_its.stil"
+built = "build/fujairah_its_eco/handoff/fujairah_its.stil"
+
+[[rebuilt]]
+committed = "kit/grade_8000/fujairah_its_tap.json"
+built = "build/fujairah_its_eco/handoff/fujairah_its_tap.json"

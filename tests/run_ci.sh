@@ -52,6 +52,8 @@ step early-signoff verdict signoff/fujairah_its.toml build/ci_early.log --early 
 step floorplan-checks-on-bad-inputs make check-cases
 step scan-wire-on-a-bad-input make check-scan-wire-fail
 step four-state-reset make reset-x
+step hand-off-kit make check-kit
+step hand-off-kit-on-a-bad-input make check-kit-fail
 
 echo "ci:${failures:- no failures}"
 echo "$passed passed, $failed failed"
