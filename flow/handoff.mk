@@ -189,7 +189,8 @@ check-handoff-fail: handoff-views $(HANDOFF_WORK)/block_top.v
 	sed -f tests/cases/handoff_lef_pin_removed.sed $(HANDOFF)/fujairah_its.lef > $(BAD)/pin_removed.lef
 	$(call must_fail,$(call model_check,$(BAD)/pin_removed.lef,$(HANDOFF)/lib/fujairah_its_func_ss.lib,func,ss,_bad_lef); exit $$status,^handoff_check: FAIL model,a LEF without the pin msi_valid)
 	$(call must_fail,$(call model_check,$(HANDOFF)/fujairah_its.lef,$(HANDOFF)/lib/fujairah_its_func_ff.lib,func,ss,_bad_lib); exit $$status,^handoff_check: FAIL model .*largest difference,the FF model in place of the SS one)
-	$(call must_fail,$(call model_check,$(HANDOFF)/fujairah_its.lef,$(HANDOFF)/lib/fujairah_its_capture_ff.lib,shift,ff,_bad_mode); exit $$status,^handoff_check: FAIL model .*largest difference,the capture model in place of the shift one at FF)
+	awk -f tests/cases/handoff_model_setup_shifted.awk $(HANDOFF)/lib/fujairah_its_func_ss.lib > $(BAD)/setup_shifted.lib
+	$(call must_fail,$(call model_check,$(HANDOFF)/fujairah_its.lef,$(BAD)/setup_shifted.lib,func,ss,_bad_arc); exit $$status,^handoff_check: FAIL model .*largest difference to flat timing -[0-9.]+ ps setup at cmd_valid,the func SS model with the setup arcs of cmd_valid 2 ps too long)
 	sed -f tests/cases/handoff_netlist_unknown_cell.sed $(HANDOFF)/fujairah_its.v > $(BAD)/unknown_cell.v
 	$(call must_fail,CHECK=netlist NETLIST=$(BAD)/unknown_cell.v $(HANDOFF_CHECK),^handoff_check: FAIL netlist,a netlist with a cell that no library has)
 	sed -f tests/cases/handoff_sdc_misspelled_port.sed $(HANDOFF)/sdc/fujairah_its_func_ss.sdc > $(BAD)/fujairah_its_func_ss.sdc
