@@ -176,8 +176,8 @@ BAD := $(HANDOFF_WORK)/bad
 define must_fail
 	@output=$$($(1) 2>&1); status=$$?; printf '%s\n' "$$output" | grep -E '$(2)' | head -3; \
 	  if [ $$status -eq 0 ] || ! printf '%s\n' "$$output" | grep -qE '$(2)'; then \
-	    echo "check-handoff-fail: $(3) did not fail as it must"; printf '%s\n' "$$output" | tail -5; exit 1; fi; \
-	  echo "check-handoff-fail: $(3) failed, as it must"
+	    echo "$@: $(3) did not fail as it must"; printf '%s\n' "$$output" | tail -5; exit 1; fi; \
+	  echo "$@: $(3) failed, as it must"
 endef
 
 check-handoff-fail: handoff-views $(HANDOFF_WORK)/block_top.v
