@@ -457,24 +457,70 @@ from the RTL (`Hand-off views`_).
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout into
-``build/fujairah_its/handoff/`` and reads each one back with the tool that
-consumes it. For release 1.1, ``make RUN=fujairah_its_eco handoff`` builds them
-from the patched layout into ``build/fujairah_its_eco/handoff/``, which
-``make signoff`` does. Release 1.1 keeps the pins, the pin order, the outline,
-the clock trees and the scan chains of release 1.0, so the tables of this
-document hold for both. For the speed grade 8800, ``make RUN=fujairah_its_8800
-handoff`` builds them from the grade's layout into
-``build/fujairah_its_8800/handoff/``. The grade keeps release 1.1's outline,
-pins, pin order, bump map, clock trees and chains, and its timing models and
-constraints are for its own clocks (908 ps ``core_clk``). ``make
-RUN=fujairah_its_8800 pin-order-1-1`` compares its pin order for both
-neighbours with release 1.1's, line by line. The target fails, with the reason printed, if a view cannot be
-built or a read-back fails. Each read-back prints a line with ``PASS`` or
-``FAIL``, and ``make check-handoff-fail`` runs each of them on a bad input,
-where it must fail.
+Two grades of the block ship, each with a kit of views: release 1.1 (the 8000
+grade, 1.0 GHz) in ``kit/grade_8000/`` and the speed grade 8800 (1.1 GHz,
+release 1.2) in ``kit/grade_8800/``. Release 1.0 has no kit, since release 1.1
+supersedes it. The two grades share the outline, the pins, the pin order and
+the scan chains, and differ in their timing models and constraints.
 
-.. list-table::
+The ``ID`` register reads 0x49545301 in releases 1.0, 1.1 and the speed grade
+8800, so software cannot tell them apart by it. The chip must record which
+grade it carries by other means.
+
+The kit holds the views that read as text. The GDS, the abstract, the netlist
+and the parasitics (121, 72, 9 and 89 MB) are too large for the repository.
+They stay build outputs, and the kit's ``manifest.md5`` gives the MD5 and size
+of each. Each committed file says in its first line which make target writes
+it (a comment in every format but JSON, whose first key ``generated_by``
+carries it), so a CSV reader must skip the lines that begin with ``#``.
+
+.. list-table:: The kit of each grade
+   :header-rows: 1
+
+   * - File
+     - Serves
+     - Checked by
+   * - ``lib/fujairah_its_MODE_CORNER.lib``
+     - Timing model of ``func``, ``capture``, ``shift`` and ``bist`` at SS
+       and FF, eight for each grade
+     - the sign-off ``rebuilt`` check against the views that its build wrote
+       (Liberty figures within 1% or 0.5 ps), the timer's read-back, and the
+       comparison of each model with flat timing (`Timing models`_)
+   * - ``sdc/fujairah_its_MODE_CORNER.sdc``
+     - Stand-alone constraints of each mode at each corner
+     - ``rebuilt`` (exact), and a read on the netlist with no name that
+       matches nothing
+   * - ``pins_root_complex.csv``, ``pins_mesh_stop.csv``
+     - Pin order of the north and south edges, the same for both grades
+     - ``rebuilt`` (exact), the abstract's pins, and for the grade
+       ``pin-order-1-1``, which compares it with release 1.1's
+   * - ``fujairah_its.stil``
+     - Scan chains, the same for both grades
+     - ``rebuilt`` (exact), and a scan shift of the netlist through the
+       described chains
+   * - ``fujairah_its_tap.json``
+     - TAP instructions and memory BIST, the same for both grades
+     - ``rebuilt`` (exact), and a BIST run on the netlist through the
+       described TAP
+   * - ``manifest.md5``
+     - MD5 and size of ``fujairah_its.gds``, ``.lef``, ``.v`` and ``.spef``
+     - ``handoff-check-manifest``, which compares the rebuilt files with it
+       and fails on any difference or missing file
+
+``make RUN=fujairah_its_eco handoff`` builds every view of release 1.1 from
+its final layout into ``build/fujairah_its_eco/handoff/`` and reads each one
+back with the tool that consumes it, and ``make RUN=fujairah_its_8800
+handoff`` does the same for the grade in ``build/fujairah_its_8800/handoff/``.
+``make RUN=... kit`` copies the text views into the kit and writes the
+manifest. ``make signoff`` builds the views before the sign-off command
+runs, so its ``rebuilt`` check compares the committed kit with views made
+from a clean build. ``make check-kit`` reads both kits without a build, and
+CI runs it. The GDS is written with its library and cell dates set to zero,
+so two builds of one layout give one MD5. The target fails, with the reason
+printed, if a view cannot be built or a read-back fails, and ``make
+check-handoff-fail`` runs each read-back on a bad input, where it must fail.
+
+.. list-table:: Views of a build
    :header-rows: 1
 
    * - View
@@ -490,8 +536,8 @@ where it must fail.
    * - Timing models at SS and FF
      - ``lib/fujairah_its_MODE_CORNER.lib`` for ``func``, ``capture``,
        ``shift`` and ``bist``
-     - the timer, which reads each one, and times the ``func`` model at SS
-       in the same top against flat timing of the block
+     - the timer, which reads each one, and times each model in the same
+       top against flat timing of the block
    * - Netlist, scan-stitched, macros as cells
      - ``fujairah_its.v``
      - the timer, linked with the cell and macro libraries
@@ -511,9 +557,11 @@ where it must fail.
      - ``pins_root_complex.csv``, ``pins_mesh_stop.csv``
      - the abstract's pins
 
-The figures below come from ``make handoff`` in the closing run, on the
-release layout (*Runs*, "Closing pass and release 1.0"), except where a
-paragraph names another layout.
+The figures of the abstract and the constraints below come from ``make
+handoff`` in the closing run, on the release 1.0 layout (*Runs*, "Closing pass
+and release 1.0"), which releases 1.1 and 1.2 keep. The model comparisons and
+the reset paths come from the build that wrote the kits, on the final layouts
+of release 1.1 and the grade (*Runs*, "Release 1.3: hand-off kit").
 
 Abstract
 ~~~~~~~~
@@ -624,8 +672,11 @@ carry no derate and take yours. Its setup and hold arcs carry the block's
 derates inside. Give the ports no driving cell other than your own logic, and
 use the clocks' real transitions.
 
-At SS in ``func``, under the same constraints, the model's setup and clock to
-output times agree with flat timing of the block within 1.0 ps. The
+Each of the sixteen models is compared with flat timing of the block under
+the same constraints (``handoff-check-models``). The block is instantiated as
+one cell of its abstract and model in a top of its own, and each port's worst
+setup and worst hold slack, for inputs against their clock and for outputs
+from their clock, must agree with the flat figure within 1.0 ps. The
 differences have these sources:
 
 - Clock latency is inside every arc, looked up at the clock's transition,
@@ -637,14 +688,97 @@ differences have these sources:
 - The model reads its delays linearly between load points, and the 5 fF load
   on each output lies between two of them. This is the only term of size.
 
-On the release layout the largest difference is 0.82 ps, a clock to output
-time at ``cmd_ready`` (0.66 ps on the layout of the third pass). The tables
-alone cannot bound the linear reading, since the curve between two load
-points is not in the model, so the tolerance is set at 1.0 ps, from the
-differences measured on both layouts with some room. It is a measured bound,
-not a derived one. ``core_rst_n``
-and ``reg_rst_n`` are left out, since their constraint is a ``set_max_delay``
-from the port, which a model cannot carry.
+.. list-table:: Largest difference of each model to flat timing, in ps
+   :header-rows: 1
+
+   * - Mode
+     - Release 1.1, SS
+     - Release 1.1, FF
+     - Grade 8800, SS
+     - Grade 8800, FF
+   * - ``func``
+     - -0.83 setup (``cmd_ready``), -0.60 hold (``axi_rvalid``)
+     - -0.42 setup (``axi_awready``), -0.28 hold (``mreq_addr[43]``)
+     - +0.58 setup (``mreq_addr[43]``), -0.60 hold (``axi_rvalid``)
+     - -0.42 setup (``axi_awready``), -0.28 hold (``mreq_addr[43]``)
+   * - ``capture``
+     - -0.83 setup, -0.60 hold
+     - -0.36 setup (``axi_rdata[27]``), -0.28 hold
+     - +0.58 setup, -0.60 hold
+     - -0.36 setup, -0.28 hold
+   * - ``shift``
+     - -0.83 setup, -0.60 hold
+     - -0.36 setup, -0.28 hold
+     - +0.58 setup, -0.60 hold
+     - -0.36 setup, -0.28 hold
+   * - ``bist``
+     - -0.83 setup, -0.60 hold
+     - -0.42 setup, -0.28 hold
+     - +0.58 setup, -0.60 hold
+     - -0.42 setup, -0.28 hold
+
+The tables alone cannot bound the linear reading, since the curve between two
+load points is not in the model, so the tolerance of 1.0 ps is a measured
+bound, set from the differences on the layouts of releases 1.0 and 1.1 and of
+the grade with some room. A model with the setup arcs of ``cmd_valid`` 2 ps
+too long fails the comparison at that port, as does the FF model in place of
+the SS one.
+
+The resets
+~~~~~~~~~~
+
+``core_rst_n`` and ``reg_rst_n`` are left out of the comparison, and the
+models carry no setup or hold arc at them. The block bounds every path from
+these pins by a ``set_max_delay`` of one period of their own clock with
+``-ignore_clock_latency``, which a model cannot carry. In ``func`` and
+``bist`` the pins reach only the first stage of their synchronizer. In
+``capture`` and ``shift`` they reach the logic and some outputs straight, and
+the ``capture`` and ``shift`` models hold those combinational arcs to the
+outputs.
+
+Time the reset pins at the top in one of two ways. Either time them flat with
+the block's netlist and parasitics from the build (``fujairah_its.v`` and
+``fujairah_its.spef``) and the block's own bound, or give the chip's path to
+the pin a ``set_max_delay`` of one period with ``-ignore_clock_latency``, less
+the block's own worst path from the pin below. Outside scan mode the
+synchronizers leave only the pulse width of `Resets`_ to meet.
+
+.. list-table:: Worst path from each reset pin inside the block, in ps (the path with the least slack)
+   :header-rows: 1
+
+   * - Mode
+     - Pin
+     - Release 1.1, SS
+     - Release 1.1, FF
+     - Grade 8800, SS
+     - Grade 8800, FF
+   * - ``func``, ``bist``
+     - ``core_rst_n``
+     - 59.0
+     - 31.4
+     - 37.0
+     - 23.7
+   * - ``func``, ``bist``
+     - ``reg_rst_n``
+     - 62.7
+     - 42.6
+     - 62.7
+     - 42.6
+   * - ``capture``, ``shift``
+     - ``core_rst_n``
+     - 610.5
+     - 112.5
+     - 569.9
+     - 94.3
+   * - ``capture``, ``shift``
+     - ``reg_rst_n``
+     - 276.3
+     - 165.7
+     - 276.3
+     - 165.7
+
+The timing-model sessions print these paths with their end points in
+``handoff/work/timing_model_MODE_CORNER.log``.
 
 Pin order
 ~~~~~~~~~
