@@ -305,6 +305,136 @@ run's:
    bist     SS        +63.8      0.0        0      +27.6      0.0        0       27411
    bist     FF       +313.7      0.0        0       +5.9      0.0        0       27411
 
+Targets and results
+-------------------
+
+The table stood in the README while release 1.1 was the current release.
+Each figure names the commit and run that made it.
+
+.. list-table:: Release 1.1 against its targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Commit and run
+   * - Frozen outline, a locked goal
+     - ``die_area_um2`` 32,293 to 32,294
+     - core 351.648 x 86.400 um, die 355.968 x 90.720 um, ``die_area_um2`` 32,293.4
+     - 34bf093, record run (sign-off goals)
+   * - ECO kept the release 1.0 layout
+     - ``frozen``: ports, placement, pins, pin order, outline, clock tree
+     - 277 cells added, 0 removed, 0 moved, 93 resized (SLVT in place), 641 nets rerouted; start DEF MD5 7b1d165c21f4b5e16a4f140cf823e530
+     - 34bf093, record run (sign-off frozen, check-start)
+   * - Counter saturation
+     - the five error and drop counters stop at 0xFFFF_FFFF, the traffic counters wrap
+     - 126 cases pass on the 1.1 RTL, its netlist and the patched netlist; release 1.0 fails
+     - 34bf093, record run (counter-saturate)
+   * - All-hit latency, ingress register to forward register
+     - at most 7 cycles
+     - 5 cycles
+     - 34bf093, record run (sign-off bench)
+   * - All-hit throughput
+     - at least 1000 per 1,000 cycles
+     - 1000
+     - 34bf093, record run (sign-off bench)
+   * - Setup at SS, 1.0 GHz, func, capture and bist
+     - slack of at least 0
+     - +63.8 ps in func and bist; +43.1 ps in capture, the reset's bounded path to ``fwd_active``
+     - 34bf093, record run (sign-off slack, timing-summary)
+   * - Setup at SS, shift at 200 MHz
+     - slack of at least 0
+     - +790.6 ps
+     - 34bf093, record run (sign-off slack)
+   * - Hold at SS and FF, every mode
+     - slack of at least 0
+     - +5.9 ps at FF, +27.6 ps at SS, 0 failing endpoints
+     - 34bf093, record run (sign-off slack, timing-summary)
+   * - Clock skew, all sinks with macros
+     - 80 ps
+     - 44.1 ps at SS, 32.1 ps at FF
+     - 34bf093, record run (clock-report-final)
+   * - reg_clk against the mean core_clk insertion
+     - within 20 ps
+     - -7.1 ps at SS, -2.7 ps at FF
+     - 34bf093, record run (clock-report-final)
+   * - SLVT share
+     - at most 35% of cells
+     - 0.1% (100 of 68,326 cells, the ECO's swaps)
+     - 34bf093, record run (slvt-final)
+   * - Static IR at the heavier workload's power
+     - 2.4% per rail (3% at 1.25 times)
+     - 1.64% (11.5 mV) on concurrent BIST, the heavier workload
+     - 34bf093, record run (sign-off ir)
+   * - Power of the two workloads, at TT
+     - the heavier is the IR workload
+     - concurrent BIST 49.3 mW over its 192 cycles, all-hit 47.5 mW over 20,000 cycles: BIST heavier by 3.6%
+     - 34bf093, record run (workload-power)
+   * - Static IR of every mode at its own power
+     - 2.4% for all-hit and BIST; shift and capture reported
+     - all-hit 0.90%, BIST 0.89%, shift at 200 MHz 0.30%, capture at 1 GHz 0.69%, worst rail each; no tester action needed
+     - 34bf093, record run (ir-modes)
+   * - Scan chains
+     - 16, none more than 1% over the average
+     - 16 of 804 to 805 flops (0.09% from the average), 16 lockup latches, kept from release 1.0
+     - 34bf093, record run (floorplan-final)
+   * - Scan wire
+     - under 4% of routed signal wire
+     - 3.38% (17.5 of 517.2 mm)
+     - 34bf093, record run (scan-wire)
+   * - Scan shift on the final netlist
+     - every chain
+     - every chain shifts, reg_clk 1 ns early and late
+     - 34bf093, record run (scan-shift)
+   * - Memory BIST on the final netlist
+     - passes and names a failing macro
+     - passes, and names each of the 11 macros
+     - 34bf093, record run (netlist-bist)
+   * - Reset from X
+     - no control output unknown
+     - none, on the 1.0 RTL and the patched netlist
+     - 34bf093, record run (reset-x)
+   * - Placed cells
+     - about 68,000 (corrected from 50,000)
+     - 68,326: release 1.0's 68,049 with 3,308 hold buffers, and the ECO's 277
+     - 34bf093, record run (sign-off placement)
+   * - Coverage
+     - 90% of lines and branches
+     - 99.8% of lines, 98.6% of branches on the 1.1 RTL, in CI as well
+     - 34bf093, record run (sign-off coverage)
+   * - Mutants
+     - the sign-off command's draw
+     - 29 of 30, 19 of 20 control; the survivors of release 1.0, none in the new logic
+     - 34bf093, record run (sign-off mutants)
+   * - Routing, DRC and LVS
+     - no class of error beyond a stock block's
+     - 0 router violations, 0 markers in judged deck rules, LVS with 0 shorts and 0 opens
+     - 34bf093, record run (sign-off routing, drc, lvs)
+   * - Equivalence of the patch
+     - ``equiv`` with the 1.1 synthesis, ``rtl`` with the 1.1 RTL
+     - both pass, with ``scan_en`` and ``scan_mode`` at 0
+     - 34bf093, record run (sign-off equiv, rtl)
+   * - Hand-off views
+     - every view built and read back
+     - 24 views in ``build/fujairah_its_eco/handoff/``; the func SS model within 0.83 ps of flat timing (tolerance 1.0 ps)
+     - 34bf093, record run (handoff)
+   * - Hold repair with routing, forced case
+     - routes clean
+     - 455 buffers at an 8 ps margin on the 1.1 layout, 0 violations on read-back
+     - 34bf093 (hold-eco-forced)
+   * - Sign-off, four modes
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, ``lock``, ``goals`` and ``frozen`` among them
+     - 34bf093, record run
+   * - Release 1.1
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS, 30 checks passed, ``frozen`` and ``record`` among them; every project check and the hand-off views passed
+     - 4ce40bd, release run
+   * - Release 1.0
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS, 29 checks passed, ``record`` among them
+     - 538c351, release run of 1.0
+
 Open and unchecked
 ------------------
 
