@@ -321,7 +321,7 @@ SIMULATOR = $(call simulate,{files},{top},{seed})
 STITCHED_NETLIST := $(if $(filter $(ECO_RUN) $(GRADE_RUN),$(RUN)),$(RESULTS)/final.v,$(RESULTS)/6_scan_stitch.v)
 SIM_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(RESULTS)/7_place_detail.v)
 
-.PHONY: reset-x scan-shift netlist-bist check-sims-fail workload-power check-power-fail
+.PHONY: reset-x scan-shift netlist-bist doorbell-once check-sims-fail workload-power check-power-fail
 
 reset-x:
 	$(PYTHON) tests/reset_x.py --simulator '$(SIMULATOR)' --netlist $(STITCHED_NETLIST) --work $(SIM_WORK)/reset_x
@@ -332,6 +332,12 @@ scan-shift:
 netlist-bist:
 	$(PYTHON) tests/netlist_bist.py --simulator '$(SIMULATOR)' --netlist $(SIM_NETLIST) --work $(SIM_WORK)/netlist_bist \
 	  --period-ns $(CORE_PERIOD_NS)
+
+# The command unit's doorbell rule on the run's RTL: a request is dropped once
+# doorbell rung is set, and rung clears only when the vPE is resident again
+doorbell-once: $(SOURCES)
+	$(PYTHON) tests/doorbell_once.py --simulator '$(SIMULATOR)' --rtl $(dir $(firstword $(SOURCES))) \
+	  --work $(SIM_WORK)/doorbell_once
 
 # Power of the all-hit workload and of memory BIST from the netlist's activity, to choose the
 # IR workload: on the final layout with its parasitics, or on the placed one before final exists
