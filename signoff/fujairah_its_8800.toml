@@ -1,4 +1,4 @@
-include = ["signoff/fujairah_its_8800.limits.toml", "signoff/fujairah_its.common.toml", "signoff/grade_8800.toml"]
+include = ["signoff/fujairah_its_8800.limits.toml", "signoff/fujairah_its.common.toml", "signoff/grade_8800.toml", "signoff/faults.toml", "signoff/faults_8800.toml"]
 
 # Speed grade 8800: release 1.1's function and abstract at 1.1 GHz. The RTL
 # is release 1.1's, and the layout is release 1.1's with its cells repaired

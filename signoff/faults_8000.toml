@@ -1,0 +1,9 @@
+# Planted faults of release 1.1's final netlist
+
+# Specification, "Test": a lockup latch wherever a chain passes between
+# core_clk and reg_clk flip-flops
+[[fault]]
+name = "scan_lockup_removed"
+build = "python3 tests/faults/edit_netlist.py build/fujairah_its_eco/final.v tests/faults/scan_lockup_removed.edit"
+command = "make RUN=fujairah_its_eco scan-shift"
+says = "SCAN FAIL chain 6"
