@@ -321,7 +321,7 @@ SIMULATOR = $(call simulate,{files},{top},{seed})
 STITCHED_NETLIST := $(if $(filter $(ECO_RUN) $(GRADE_RUN),$(RUN)),$(RESULTS)/final.v,$(RESULTS)/6_scan_stitch.v)
 SIM_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(RESULTS)/7_place_detail.v)
 
-.PHONY: reset-x scan-shift netlist-bist doorbell-once check-sims-fail workload-power check-power-fail
+.PHONY: reset-x scan-shift netlist-bist doorbell-once ports-in-reset check-sims-fail workload-power check-power-fail
 
 reset-x:
 	$(PYTHON) tests/reset_x.py --simulator '$(SIMULATOR)' --netlist $(STITCHED_NETLIST) --work $(SIM_WORK)/reset_x
@@ -338,6 +338,12 @@ netlist-bist:
 doorbell-once: $(SOURCES)
 	$(PYTHON) tests/doorbell_once.py --simulator '$(SIMULATOR)' --rtl $(dir $(firstword $(SOURCES))) \
 	  --work $(SIM_WORK)/doorbell_once
+
+# The ready outputs of the core and register domains with each reset alone,
+# from its first cycle, at the run's core period
+ports-in-reset: $(SOURCES)
+	$(PYTHON) tests/ports_in_reset.py --simulator '$(SIMULATOR)' --rtl $(dir $(firstword $(SOURCES))) \
+	  --period-ns $(CORE_PERIOD_NS) --work $(SIM_WORK)/ports_in_reset
 
 # Power of the all-hit workload and of memory BIST from the netlist's activity, to choose the
 # IR workload: on the final layout with its parasitics, or on the placed one before final exists

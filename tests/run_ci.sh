@@ -42,6 +42,7 @@ step lock-design-bench-coverage-mutants-1.1 verdict signoff/fujairah_its_eco.tom
   --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step counter-saturation-rtl-1.1 make counter-saturate-rtl
 step doorbell-rule-1.1 make RUN=fujairah_its_eco doorbell-once
+step ports-in-reset-1.1 make RUN=fujairah_its_eco ports-in-reset
 step grade-8800-design make build/fujairah_its_8800/design.json
 step lock-design-bench-grade-8800 verdict signoff/fujairah_its_8800.toml build/ci_function_8800.log \
   --only lock,design,bench --out build/signoff-ci-8800

@@ -224,6 +224,7 @@ Other targets:
 | `make model` | The protocol models (outside CI) |
 | `make reset-x`, `make scan-shift`, `make netlist-bist` | The project's own simulation checks on the RTL and netlists |
 | `make doorbell-once` | The command unit's doorbell rule on the run's RTL: one doorbell in each non-resident period (`RUN=fujairah_its_eco` for release 1.1) |
+| `make ports-in-reset` | The ready outputs of the core and register domains with each reset alone, on the run's RTL at its core period, from the first cycle in reset |
 | `make check-cases`, `make check-sims-fail`, `make check-clock-case`, `make check-scan-wire-case`, `make check-scan-wire-fail`, `make check-power-fail`, `make check-ir-modes-fail`, `make check-clock-structure-fail`, `make check-timing-summary-fail`, `make check-handoff-fail`, `make check-counter-saturate-fail` | The project's checks run on inputs that break their rules; each must fail |
 
 Build output goes to `build/`, which may be a link to a larger disk.
