@@ -34,12 +34,15 @@ patch = "tests/faults/forward_without_credit.patch"
 build = "make RUN=fujairah_its_eco build/fujairah_its_eco/source/its_forward.sv"
 fails = "bench:run/test=residency"
 
-# Design review, DR-04 and R2-6: msi_ready is gated by the synchronized core reset
+# Design review, DR-04 and R2-6: msi_ready is gated by the synchronized core
+# reset. The bench sees this only if msi_ready is high when one of its core
+# resets takes effect, which at 908 ps it is not, so a directed test catches it.
 [[fault]]
 name = "msi_ready_in_reset"
 patch = "tests/faults/msi_ready_in_reset.patch"
 build = "make RUN=fujairah_its_eco build/fujairah_its_eco/source/its_ingress.sv"
-fails = "bench:run/test=core_reset"
+command = "make RUN=fujairah_its_eco ports-in-reset"
+says = "msi_ready is 1 while the core is in reset"
 
 # Design review, DR-04 and R2-6: the AXI ready outputs are gated by the
 # synchronized register port reset
