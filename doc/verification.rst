@@ -705,6 +705,192 @@ macros' activity and requires the bench's figures to equal them as the bench
 rounds them. The energy of one macro access is the ``[power]`` figure of the
 grade's sign-off settings, which holds for one access a cycle, times the period.
 
+Planted faults
+--------------
+
+The sign-off command's ``faults`` check plants each fault of the project in a
+copy of the project and its build, and passes only if a check or a test that
+passes on the clean copy fails on the planted one. The faults that both speed
+grades share stand in ``signoff/faults.toml``. The netlist fault names each
+grade's own final netlist, so it stands in ``signoff/faults_8000.toml`` for
+release 1.1 and in ``signoff/faults_8800.toml`` for the speed grade 8800.
+
+Each RTL fault is a patch in ``tests/faults/`` that is applied to ``rtl/``.
+Its build then copies the RTL again into ``build/fujairah_its_eco/source/``
+with the patches of ``eco/``, which both grades' design descriptions read. The
+netlist fault is an edit in the form of the bad inputs of ``tests/cases/``,
+which ``tests/faults/edit_netlist.py`` applies to the copy's ``final.v`` in
+place. Run the faults of either grade on its built layout with:
+
+.. code-block:: sh
+
+   signoff run signoff/fujairah_its_eco.toml --only faults --out build/so_faults_eco
+   signoff run signoff/fujairah_its_8800.toml --only faults --out build/so_faults_8800
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 26 14
+
+   * - Fault
+     - What it plants
+     - Source
+     - Caught by
+     - Time, 8000 / 8800 (s)
+   * - ``slot_kill_late``
+     - The slots match the invalidation key one cycle after the command unit
+       drives it
+     - *Fujairah-ITS specification*, "Invalidation and memory order"
+     - Bench, ``invalidate``: a slot is written back while it is not
+       replaying, which the slot table's assertion stops
+     - 197 / 138
+   * - ``slot_kill_missing``
+     - The last slot (23) is left out of the key match
+     - *Fujairah-ITS specification*, "Invalidation and memory order"
+     - Bench, ``invalidate``: an interrupt that matches no MSI taken
+     - 205 / 139
+   * - ``doorbell_twice``
+     - The command unit takes a doorbell request without checking doorbell
+       rung
+     - *Fujairah-ITS design review*, DR-09 and R2-3
+     - ``make doorbell-once``: a second doorbell in one non-resident period
+       (the bench passes)
+     - 1 / 1
+   * - ``forward_without_credit``
+     - ``credit_avail`` stays high when the forward register takes the last
+       credit
+     - *Fujairah-ITS design review*, DR-02 and C-1
+     - Bench, ``residency``: the credit counter wraps, which the forward
+       unit's assertion stops
+     - 184 / 145
+   * - ``msi_ready_in_reset``
+     - ``msi_ready`` is not gated by the synchronized core reset
+     - *Fujairah-ITS design review*, DR-04 and R2-6
+     - ``make ports-in-reset``: ``msi_ready`` high and an MSI taken in the
+       first cycle of a core reset (the bench missed it at 908 ps)
+     - 2 / 1
+   * - ``axi_ready_in_reset``
+     - The AXI ready outputs are not gated by the synchronized register port
+       reset
+     - *Fujairah-ITS design review*, DR-04 and R2-6
+     - Bench, ``reg_reset``: AXI ready high while the register port is in
+       reset
+     - 189 / 147
+   * - ``bist_fail_bit_lost``
+     - The pending buffer's fail bit never reaches the BIST status
+     - *Fujairah-ITS specification*, "Test"
+     - Bench, ``bist_fail``: status 3ff4 where fail bits 11111111111 are
+       expected
+     - 118 / 128
+   * - ``scan_lockup_removed``
+     - ``scan_lockup_7`` bypassed on the final netlist, so chain 6 passes
+       from ``reg_clk`` to ``core_clk`` flip-flops without a latch
+     - *Fujairah-ITS specification*, "Test"
+     - ``make scan-shift``: chain 6 loses a bit with ``reg_clk`` 1 ns before
+       ``core_clk``
+     - 11 / 15
+
+Both runs were made on commit 8ab45f0, release 1.1's on the final netlist of
+``make eco`` and the speed grade's on that of ``make grade``, with the
+sign-off command held to four cores. Each gave ``PASS faults 8 of 8 items
+passed``, in 442 s and 391 s. The times of the table run from a
+fault's patch to its verdict, with the faults of a run going side by side on
+a loaded machine, so they are wall times, not costs. Most of a bench fault's
+time is the bench's build. Before the faults, each run passed the bench and
+the three commands that faults name on the clean copy.
+
+An earlier pair of runs (commit 953512f) held ``msi_ready_in_reset`` to the
+bench's ``core_reset``. Release 1.1's run caught it there (``msi_ready high
+while the core is in reset``), but the speed grade's run gave ``FAIL faults 7
+of 8 items passed``, with ``core_reset`` passing at 908 ps. The bench checks
+the level of ``msi_ready`` in reset, and the fault shows only if the port is
+open when a reset takes effect. At 1.0 ns it was open at a core reset of
+``core_reset`` (the first failure at cycle 1702), and at 908 ps it was closed
+at both. ``make ports-in-reset`` was written for that gap and now catches the
+fault for both grades.
+
+The sign-off bench stops at the first assertion of the design, so two faults
+are caught there before the bench's own checks see them. The bench built by
+the sign-off command from the patched RTL was therefore run again by hand with
+``+verilator+noassert`` (release 1.1, 1.0 ns, seed 1). With
+``slot_kill_late``, ``invalidate`` reports an interrupt that matches no MSI
+taken and a SYNC completed before an earlier MSI was forwarded, and
+``residency`` reports that the command link stopped. With
+``forward_without_credit``, ``residency`` reports a forward message sent
+without a credit.
+
+No fault was changed after its first run. Only one slot and one lockup latch
+were planted. The north port fault leaves ``cmd_ready`` and ``res_ready``
+gated, so the other ports of the core domain were not planted, although
+``make ports-in-reset`` checks them too.
+
+Ports in reset
+~~~~~~~~~~~~~~
+
+``make ports-in-reset`` (``tests/ports_in_reset.py`` with
+``tests/cases/ports_in_reset_tb.sv``) simulates the slice's RTL of the run at
+the run's core period, with the memory link idle. It writes ``CTRL.ENABLE``,
+waits until ``msi_ready``, ``cmd_ready`` and ``res_ready`` are high, and
+asserts the core reset alone. From the cycle in which the logic enters reset,
+found by the test's own copy of the synchronizer, it offers an MSI, and at
+every fall of ``core_clk`` until the logic leaves reset it requires the three
+ready outputs low and no MSI taken. It then waits until the AXI ready outputs
+are high and does the same for the register port reset with a read and a
+write offered. CI runs it on release 1.1's source.
+
+The test passes on release 1.1's RTL at 1.0 ns and at 908 ps
+(``RUN=fujairah_its_8800``). With ``msi_ready_in_reset`` it fails at both
+periods with ``msi_ready is 1 while the core is in reset`` and ``an MSI is
+taken while the core is in reset``. With ``axi_ready_in_reset``, which the
+bench catches, it fails as well with the AXI ready outputs high and a
+transfer taken in the first cycle of the register port reset. Those four runs
+were made by hand on copies of the project with each patch applied.
+
+Doorbell rule of the command unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench passed all twelve runs with ``doorbell_twice`` planted. Read from
+the RTL, the fault cannot reach the slice's ports while the rest of the
+doorbell path works. A doorbell request is taken only while the entry engine
+is idle, and the key that goes with the write of doorbell rung kills every
+entry and slot that read doorbell rung 0 before it. Those walk the vPE entry
+again and see the bit set, so no second request arrives. The command unit's
+check is the second of two guards, so a test of the unit alone is needed to
+show it.
+
+``make doorbell-once`` (``tests/doorbell_once.py`` with
+``tests/cases/doorbell_once_tb.sv``) simulates ``its_command`` alone with a
+model of the vPE table, a memory that answers after four cycles and a pending
+buffer that answers a flush after six. It uses the run's RTL, and CI runs
+it on release 1.1's source. Two vPEs share one 32-byte word of the table, one
+of them resident.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Expected
+   * - Doorbell request for a non-resident vPE with doorbell rung clear
+     - One read, one write of byte 1 that sets doorbell rung, one vPE key,
+       one doorbell to the redistributor in the entry, ``DOORBELLS`` counted
+       once
+   * - Two more requests for the same vPE
+     - One read each, and no write, key or doorbell
+   * - Request for the resident neighbour
+     - Dropped, as above
+   * - Resident update, then a request
+     - The acknowledgement, doorbell rung cleared, and the request dropped
+   * - Descheduled and table written updates, then two requests
+     - The first rings once to the new redistributor, the second is dropped
+   * - End of the run
+     - Two doorbells in all, and the neighbour's entry unchanged
+
+On release 1.1's RTL the test passes. With ``doorbell_twice`` it fails with
+five doorbells over the two non-resident periods, the first message being
+``DOORBELL FAIL second request in the period: 1 doorbells, expected none``.
+The test offers one request or update at a time. A doorbell request that
+meets a residency update at one edge (C-5) is left to the bench's
+``residency`` run.
+
 Limits
 ------
 
