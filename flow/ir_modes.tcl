@@ -115,10 +115,7 @@ foreach window $windows {
       set_pdnsim_inst_power -inst $inst -power $power -corner tt
     }
     foreach net {VDD VSS} {
-      set options [list -net $net -corner tt -vsrc $::env(IR_VSRC_$net)]
-      if {$basis eq "own"} {
-        lappend options -voltage_file ${out}_${name}_${net}.csv
-      }
+      set options [list -net $net -corner tt -vsrc $::env(IR_VSRC_$net) -voltage_file ${out}_${name}_${basis}_${net}.csv]
       with_output_to_variable drop { analyze_power_grid {*}$options }
       puts $drop
       write_text ${out}_${name}_${basis}_${net}.rpt $drop

@@ -8,7 +8,7 @@ IR_INPUTS = --simulator '$(SIMULATOR)' --layout '$(call layout,$(THREADS),{scrip
   --netlist $(RESULTS)/final.v --db $(RESULTS)/final.odb --spef $(RESULTS)/final.spef \
   --config $(GRADE_CONFIG) --limits $(LIMITS_FILE)
 
-.PHONY: ir-modes check-ir-modes-fail
+.PHONY: ir-modes check-ir-modes-fail ir-signoff
 
 ir-modes:
 	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes '$(IR_MODES)' --work $(IR_WORK) \
@@ -29,3 +29,12 @@ check-ir-modes-fail:
 	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns 0.909 --modes bist --work $(IR_WORK)_period \
 	  --must-fail 'core_clk simulated at 910 ps'
 	@echo "check-ir-modes-fail: every check failed on its bad input"
+
+# The own solver on the sign-off command's IR workload, window and macro power, against the figures of a
+# sign-off run of power and ir in IR_SIGNOFF_REPORT (its --out folder)
+IR_SIGNOFF_REPORT ?=
+ir-signoff:
+	$(if $(IR_SIGNOFF_REPORT),,$(error ir-signoff: set IR_SIGNOFF_REPORT to the folder of a sign-off run of power and ir))
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes signoff \
+	  --work $(SIM_WORK)/ir_signoff_$(RUN) --signoff-report $(IR_SIGNOFF_REPORT)
+

@@ -20,6 +20,7 @@ SCRIPT = "flow/ir_modes.tcl"
 SCAN_BENCH = ROOT / "tests/cases/scan_power_tb.sv"
 MACRO_COUNTS = {"fakeram_256x64": 8, "fakeram7_128x64": 2, "fakeram7_64x256": 1}
 MIN_ANNOTATED_PCT = 95.0
+SIGNOFF_TOLERANCE_PCT = 5.0
 CORNERS = ("tt", "ss")
 RAILS = ("VDD", "VSS")
 
@@ -42,7 +43,11 @@ MODES = {
     "capture": {"bench": "scan_power_tb", "plusargs": ["+mode=capture"], "at_speed": True, "signoff_mode": "capture",
                 "window": ("capture_start_ns", "capture_end_ns"), "limit": False,
                 "what": "launch and capture at {frequency} with scan_en 0, from chains loaded with random data"},
+    # the sign-off command's IR workload, filled in from [power]; each macro takes macro_mw whatever its accesses
+    "signoff": {"bench": "its_tb", "plusargs": [], "at_speed": True, "signoff_mode": None, "window": None,
+                "whole_ns": True, "limit": False, "macro_each": True, "what": ""},
 }
+DEFAULT_MODES = ("workload", "bist", "shift", "capture")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--simulator", help="command with {files}, {top} and {seed}")
@@ -60,7 +65,10 @@ parser.add_argument("--period-ns", type=float, default=1.0,
                     help="core clock period of the workload, BIST and capture runs; the shift runs at 5 ns")
 parser.add_argument("--work", type=Path, default=ROOT / "build/simchecks/ir_modes")
 parser.add_argument("--reports", type=Path, help="folder of ir_modes.rpt and one report a mode; default the work folder")
-parser.add_argument("--modes", default=" ".join(MODES), help="modes to run, of: " + " ".join(MODES))
+parser.add_argument("--modes", default=" ".join(DEFAULT_MODES), help="modes to run, of: " + " ".join(MODES))
+parser.add_argument("--signoff-report", type=Path,
+                    help="folder of a sign-off run with the power and ir checks, compared with the signoff mode")
+parser.add_argument("--parse-signoff", action="store_true", help="read the sign-off report alone and stop")
 parser.add_argument("--sim-source", type=Path, action="append", default=[],
                     help="bad input: a source added to the simulations of the main bench")
 parser.add_argument("--layout-edit", type=Path, help="bad input: a script the layout tool runs before reading activity")
@@ -99,7 +107,25 @@ def read_configuration():
         raise CheckError(f"{config} gives no macro_mw for {', '.join(missing)}")
     constraints = {mode.get("name"): mode.get("sdc") for mode in settings.get("mode", [])}
     return ({master: float(table[master]) for master in MACRO_COUNTS}, limit, power.get("workload", ""),
-            constraints)
+            constraints, power)
+
+
+def set_signoff_mode(power, constraints):
+    """The signoff mode: the run, window figures and mode of [power], in which the sign-off command takes its power."""
+    config = simulation.shown(arguments.config)
+    workload = power.get("workload", "")
+    match = re.fullmatch(r"test=(\w+)", workload)
+    if not match:
+        raise CheckError(f"{config}: [power] workload '{workload}' is not a bench run, test=NAME")
+    window = (power.get("from_ns"), power.get("to_ns"))
+    if not all(isinstance(bound, str) and re.fullmatch(r"\w+", bound) for bound in window):
+        raise CheckError(f"{config}: [power] from_ns and to_ns are {window}, not names of figures that the bench prints")
+    mode = power.get("mode", next(iter(constraints), None))
+    if mode not in constraints:
+        raise CheckError(f"{config}: [power] takes mode {mode}, which has no constraints")
+    MODES["signoff"].update(plusargs=[f"+{workload}"], window=window, signoff_mode=mode,
+                            what=f"the sign-off command's IR workload, {workload} from {window[0]} to {window[1]} "
+                                 f"with the constraints of {mode}")
 
 
 def mode_constraints(constraints, names):
@@ -654,8 +680,8 @@ DROP_FIELDS = {"Net": "net", "Corner": "corner", "Total power": "power_w", "Supp
                "Worstcase IR drop": "worst_drop_v", "Percentage drop": "drop_pct"}
 
 
-def read_drop(path, rail, supply):
-    """The drop report of one rail: every line of its block is read, and every field must be there."""
+def drop_block(path):
+    """The IR report block of a solver log: every line of it is read, and every field must be there."""
     if not path.is_file():
         raise CheckError(f"no drop report {path.name}")
     lines = path.read_text().splitlines()
@@ -680,6 +706,12 @@ def read_drop(path, rail, supply):
     missing = [field for field, key in DROP_FIELDS.items() if key not in found]
     if missing:
         raise CheckError(f"{path.name}: the IR report has no {', '.join(missing)}")
+    return found
+
+
+def read_drop(path, rail, supply):
+    """The drop report of one rail, at TT and at the sources' supply."""
+    found = drop_block(path)
     if found["net"] != rail or found["corner"] != "tt":
         raise CheckError(f"{path.name}: the report is of net {found['net']} at corner {found['corner']}, "
                          f"not {rail} at tt")
@@ -694,7 +726,7 @@ def read_drop(path, rail, supply):
 
 
 def worst_instance(path, rail, supply):
-    """The instance pin with the largest drop in the voltage file, which is then removed."""
+    """The instance pin with the largest drop in the voltage file, and that drop; the file is then removed."""
     worst = (None, -1.0)
     with path.open() as table:
         header = table.readline().strip().split(",")
@@ -708,7 +740,70 @@ def worst_instance(path, rail, supply):
             if drop > worst[1]:
                 worst = (fields[0].split(",")[0], drop)
     path.unlink()
-    return worst[0]
+    if worst[0] is None:
+        raise CheckError(f"{path.name} gives no pin")
+    return worst
+
+
+# The sign-off command's figures
+
+SIGNOFF_TOTAL = re.compile(r"(\d+(?:\.\d+)?) mW on the run (\S+), mode (\w+), corner (\w+)")
+SIGNOFF_WINDOW = re.compile(r"activity is counted from (\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) ns.*")
+SIGNOFF_DROP = re.compile(r"(\d+(?:\.\d+)?) % \(at most [\d.]+\), (\d+(?:\.\d+)?) mV at (\S+).*")
+
+
+def read_signoff(folder):
+    """Power and drop of a sign-off run: the power and ir checks of its report.json, and each rail's solver log."""
+    where = simulation.shown(folder)
+    path = folder / "report.json"
+    try:
+        checks = json.loads(path.read_text())["checks"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"cannot read the sign-off report {simulation.shown(path)}: {error}")
+
+    def check(name):
+        found = checks.get(name) if isinstance(checks, dict) else None
+        if not isinstance(found, dict):
+            raise CheckError(f"{where}: the sign-off report has no {name} check")
+        if found.get("status") not in ("pass", "fail"):
+            raise CheckError(f"{where}: the {name} check ended '{found.get('status')}', with no figures")
+        return found
+
+    def text(found, name, pattern, what):
+        for entry in found.get("items", []) + [{"name": "note", "text": note} for note in found.get("notes", [])]:
+            if entry.get("name") == name:
+                match = pattern.fullmatch(entry.get("text", ""))
+                if match:
+                    return match
+        raise CheckError(f"{where}: the sign-off report has no {what}")
+
+    power = check("power")
+    try:
+        power_mw = float(power["figures"]["power_mw"]["value"])
+    except (KeyError, TypeError, ValueError):
+        raise CheckError(f"{where}: the power check gives no figure power_mw")
+    total = text(power, "total", SIGNOFF_TOTAL, "total power item")
+    window = text(power, "note", SIGNOFF_WINDOW, "note of the activity window")
+    figures = {"folder": where, "power_mw": power_mw, "run": total.group(2), "mode": total.group(3),
+               "corner": total.group(4), "window_ns": (float(window.group(1)), float(window.group(2))), "rails": {}}
+
+    ir = check("ir")
+    for rail in RAILS:
+        match = text(ir, f"drop/{rail}", SIGNOFF_DROP, f"drop/{rail} item in the ir check")
+        log = drop_block(folder / "ir" / f"{rail}.log")
+        if log["net"] != rail:
+            raise CheckError(f"{where}: ir/{rail}.log is of net {log['net']}")
+        # the log prints three figures, the item four places of the percentage
+        if abs(log["power_w"] * 1e3 - power_mw) > 0.006 * power_mw:
+            raise CheckError(f"{where}: ir/{rail}.log solved {log['power_w'] * 1e3:.3g} mW, the power check "
+                             f"gives {power_mw:.3f} mW")
+        if abs(log["worst_drop_v"] * 1e3 - float(match.group(2))) > 0.006 * float(match.group(2)):
+            raise CheckError(f"{where}: ir/{rail}.log gives a worst drop of {log['worst_drop_v'] * 1e3:.3g} mV, "
+                             f"the ir check {match.group(2)} mV")
+        figures["rails"][rail] = {"drop_pct": float(match.group(1)), "drop_mv": float(match.group(2)),
+                                  "at": match.group(3), "average_mv": log["average_drop_v"] * 1e3,
+                                  "power_mw": log["power_w"] * 1e3}
+    return figures
 
 
 # One mode
@@ -756,8 +851,11 @@ def bist_windows(activity, macros, march, found, period_ps, ended):
     return windows, f"all_{longest}"
 
 
-def macro_power(windows, macros, macro_mw, period_ps):
-    """Each macro's access power in each window, at its own accesses and at one access every clock edge."""
+def macro_power(windows, macros, macro_mw, period_ps, each=False):
+    """Each macro's access power in each window, at its own accesses and at one access every clock edge.
+
+    With each, the upper figure is macro_mw whatever the accesses, as the sign-off command adds it to every instance.
+    """
     table = []
     window_data = {}
     for window, ((low, high), what, judged) in windows.items():
@@ -770,7 +868,7 @@ def macro_power(windows, macros, macro_mw, period_ps):
             edges = sum(1 for at in macro["edges"] if low <= at < high)
             # each access takes macro_mw for one core cycle of --period-ns, the cycle at which the settings give it
             own_mw = macro_mw[macro["master"]] * len(accesses) * arguments.period_ns / window_ns
-            upper_mw = macro_mw[macro["master"]] * edges * arguments.period_ns / window_ns
+            upper_mw = macro_mw[macro["master"]] * (1.0 if each else edges * arguments.period_ns / window_ns)
             rates[macro["master"]].append(len(accesses) / max(edges, 1))
             data["macros"].append({"name": macro["name"], "master": macro["master"], "reads": accesses.count(False),
                                    "writes": accesses.count(True), "edges": edges, "own_mw": own_mw,
@@ -792,17 +890,20 @@ def read_window(name, out, data, supply):
     for corner in CORNERS:
         power = read_power(name, Path(f"{out}_{data['name']}_{corner}.json"))
         data["corners"][corner] = dict(power, macro_mw=data["macro_mw"], total_mw=power["logic_mw"] + data["macro_mw"])
+    typical = data["corners"]["tt"]
+    data["upper_mw"] = (typical["logic_mw"] + typical["macro_liberty_mw"]
+                        + sum(macro["upper_mw"] for macro in data["macros"]))
     data["drop"] = {}
     for basis in ("own", "upper"):
         data["drop"][basis] = {}
         for rail in RAILS:
             drop = read_drop(Path(f"{out}_{data['name']}_{basis}_{rail}.rpt"), rail, supply)
-            if basis == "own":
-                expected = data["corners"]["tt"]["total_mw"]
-                if abs(drop["power_w"] * 1e3 - expected) > max(0.01 * expected, 0.05):
-                    raise CheckError(f"{name}: the solver took {drop['power_w'] * 1e3:.3f} mW in {data['name']}, "
-                                     f"the power report {expected:.3f} mW")
-                drop["worst_instance"] = worst_instance(Path(f"{out}_{data['name']}_{rail}.csv"), rail, supply)
+            expected = typical["total_mw"] if basis == "own" else data["upper_mw"]
+            if abs(drop["power_w"] * 1e3 - expected) > max(0.01 * expected, 0.05):
+                raise CheckError(f"{name}: the solver took {drop['power_w'] * 1e3:.3f} mW in {data['name']} "
+                                 f"({basis}), the power report {expected:.3f} mW")
+            drop["worst_instance"], drop["worst_pin_drop_v"] = worst_instance(
+                Path(f"{out}_{data['name']}_{basis}_{rail}.csv"), rail, supply)
             data["drop"][basis][rail] = drop
     if data["annotated_pct"] < MIN_ANNOTATED_PCT:
         fail(f"{name}: {data['annotated_pct']:.2f} % of pins annotated from the activity in {data['name']}, "
@@ -872,7 +973,7 @@ def run_mode(name, spec, files, sdc, macros, macro_mw, supply):
     if unknown:
         fail(f"{name}: unknown enable or write on {', '.join(unknown)}")
 
-    window_data, table = macro_power(windows, macros, macro_mw, period_ps)
+    window_data, table = macro_power(windows, macros, macro_mw, period_ps, spec.get("macro_each", False))
     if name != "bist":
         window_data[name].update(figures=spec["window"], moved_ps=moves)
     (work / f"{name}_macros.txt").write_text("\n".join(table) + "\n")
@@ -925,17 +1026,56 @@ def mode_lines(result, limit):
             own = window["drop"]["own"][rail]
             upper = window["drop"]["upper"][rail]
             verdict = "pass" if own["drop_pct"] <= limit else "ABOVE"
+            basis = "at the sign-off command's basis" if result["name"] == "signoff" else "upper bound"
             lines.append(f"    {rail} drop at TT, {own['supply_v']:.2f} V: {own['drop_pct']:.2f} % "
                          f"({own['worst_drop_v'] * 1e3:.3g} mV at {own['power_w'] * 1e3:.3g} mW), {verdict} against "
-                         f"{limit} %, worst at {own['worst_instance']}; upper bound {upper['drop_pct']:.2f} % "
+                         f"{limit} %, worst at {own['worst_instance']}; {basis} {upper['drop_pct']:.2f} % "
                          f"({upper['worst_drop_v'] * 1e3:.3g} mV at {upper['power_w'] * 1e3:.3g} mW)")
+    return lines
+
+
+def percent_apart(own, signoff):
+    return 100.0 * (own - signoff) / signoff
+
+
+def signoff_lines(result, signoff, tolerance=SIGNOFF_TOLERANCE_PCT):
+    """The signoff mode at the sign-off command's basis against the figures of its power and ir checks."""
+    window = result["headline"]
+    drops = window["drop"]["upper"]
+    power_mw = drops["VDD"]["power_w"] * 1e3
+    length = signoff["window_ns"][1] - signoff["window_ns"][0]
+    lines = [f"signoff: the own solver on the sign-off command's IR workload against the run in {signoff['folder']}",
+             f"  workload: own {window['start_ns']:.3f} to {window['end_ns']:.3f} ns ({window['ns']:.1f} ns), "
+             f"sign-off {signoff['window_ns'][0]:g} to {signoff['window_ns'][1]:g} ns ({length:g} ns), "
+             f"{signoff['run']} in mode {signoff['mode']} at TT",
+             f"  power: own {power_mw:.3f} mW (logic {window['corners']['tt']['logic_mw']:.3f}, macros' liberty "
+             f"{window['corners']['tt']['macro_liberty_mw']:.3f}, macro_mw "
+             f"{sum(macro['upper_mw'] for macro in window['macros']):.3f}), sign-off {signoff['power_mw']:.3f} mW, "
+             f"{percent_apart(power_mw, signoff['power_mw']):+.1f} %",
+             f"  {'rail':4}  {'own worst':>18}  {'sign-off worst':>18}  {'diff':>7}  {'own average':>11}  "
+             f"{'sign-off average':>16}  {'diff':>7}"]
+    over = []
+    if abs(percent_apart(power_mw, signoff["power_mw"])) > tolerance:
+        over.append(f"power {percent_apart(power_mw, signoff['power_mw']):+.1f} %")
+    for rail in RAILS:
+        own, theirs = drops[rail], signoff["rails"][rail]
+        worst_mv = own["worst_pin_drop_v"] * 1e3
+        worst = percent_apart(100.0 * own["worst_pin_drop_v"] / own["supply_v"], theirs["drop_pct"])
+        average = percent_apart(own["average_drop_v"] * 1e3, theirs["average_mv"])
+        lines.append(f"  {rail:4}  {100.0 * own['worst_pin_drop_v'] / own['supply_v']:6.3f} % {worst_mv:6.2f} mV  "
+                     f"{theirs['drop_pct']:6.3f} % {theirs['drop_mv']:6.3g} mV  {worst:+6.1f}%  "
+                     f"{own['average_drop_v'] * 1e3:8.3g} mV  {theirs['average_mv']:13.3g} mV  {average:+6.1f}%")
+        lines.append(f"        worst at {own['worst_instance']} (own), {theirs['at']} (sign-off)")
+        over += [f"{rail} {what} {value:+.1f} %" for what, value in (("worst", worst), ("average", average))
+                 if abs(value) > tolerance]
+    lines.append(f"  over {tolerance:g} %: {', '.join(over) if over else 'none'}")
     return lines
 
 
 def body():
     work = arguments.work
     work.mkdir(parents=True, exist_ok=True)
-    macro_mw, limit, signoff_workload, constraints = read_configuration()
+    macro_mw, limit, signoff_workload, constraints, power = read_configuration()
     config, limits = simulation.shown(arguments.config), simulation.shown(arguments.limits)
 
     # a saved drop report alone, read as the check reads it
@@ -949,6 +1089,27 @@ def body():
     unknown = [name for name in names if name not in MODES]
     if unknown or not names:
         raise CheckError(f"unknown modes {' '.join(unknown)}; choose from {' '.join(MODES)}")
+
+    # the sign-off run's figures, read before anything is simulated
+    signoff = None
+    if "signoff" in names or arguments.parse_signoff:
+        if arguments.signoff_report is None:
+            raise CheckError("the signoff mode needs --signoff-report, the folder of a sign-off run of power and ir")
+        signoff = read_signoff(arguments.signoff_report)
+        set_signoff_mode(power, constraints)
+        say(CHECK, f"sign-off run {signoff['folder']}: {signoff['power_mw']:.3f} mW on {signoff['run']} from "
+                   f"{signoff['window_ns'][0]:g} to {signoff['window_ns'][1]:g} ns, mode {signoff['mode']}, "
+                   f"corner {signoff['corner']}")
+        for rail, figures in signoff["rails"].items():
+            say(CHECK, f"sign-off run: {rail} worst {figures['drop_pct']} % ({figures['drop_mv']} mV) at "
+                       f"{figures['at']}, average {figures['average_mv']:.3g} mV")
+        if signoff["run"] != signoff_workload or signoff["mode"] != MODES["signoff"]["signoff_mode"]:
+            raise CheckError(f"the sign-off run took its power on {signoff['run']} in mode {signoff['mode']}, "
+                             f"[power] of {config} gives {signoff_workload} in mode {MODES['signoff']['signoff_mode']}")
+        if signoff["corner"].lower() != "tt":
+            raise CheckError(f"the sign-off run took its power at corner {signoff['corner']}, not TT")
+        if arguments.parse_signoff:
+            return True
     folder = arguments.reports or work
     folder.mkdir(parents=True, exist_ok=True)
     for stale in [folder / "ir_modes.rpt"] + [folder / f"ir_{name}.rpt" for name in names]:
@@ -1005,6 +1166,9 @@ def body():
     summary = {}
     over_limit = []
     for result in results:
+        if result["name"] == "signoff":
+            summary["signoff"] = signoff_lines(result, signoff)
+            continue
         window = result["headline"]
         drops = {rail: window["drop"]["own"][rail] for rail in RAILS}
         worst = max(judged["drop"]["own"][rail]["drop_pct"] for judged in result["windows"] if judged["judged"]
@@ -1049,7 +1213,11 @@ def body():
               f"workloads",
               f"# core_clk: {arguments.period_ns:g} ns asked for in the workload, BIST and capture runs, "
               f"{SHIFT_PERIOD_NS:g} ns in the shift; cycles are counted at the period each run simulated, and "
-              f"bounds that the bench prints in whole ns are moved to the nearest falling edge", ""]
+              f"bounds that the bench prints in whole ns are moved to the nearest falling edge"]
+    if signoff:
+        header.append(f"# signoff: the drop at the sign-off command's basis, the logic at TT with each macro at its "
+                      f"liberty power plus macro_mw, against the power and ir checks of {signoff['folder']}")
+    header.append("")
     heading = "mode      window     length       power at TT and SS     worst drop on each rail"
     text = list(header)
     for result in results:
@@ -1066,7 +1234,8 @@ def body():
     (work / "ir_modes.json").write_text(json.dumps({"netlist": str(arguments.netlist), "db": str(arguments.db),
                                                     "spef": str(arguments.spef), "config": config,
                                                     "limits": limits, "limit_pct": limit,
-                                                    "period_ns": arguments.period_ns, "modes": results},
+                                                    "period_ns": arguments.period_ns, "modes": results,
+                                                    "signoff": signoff},
                                                    indent=1, default=str) + "\n")
     for line in summary_lines:
         say(CHECK, line)
