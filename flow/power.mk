@@ -8,7 +8,7 @@ IR_INPUTS = --simulator '$(SIMULATOR)' --layout '$(call layout,$(THREADS),{scrip
   --netlist $(RESULTS)/final.v --db $(RESULTS)/final.odb --spef $(RESULTS)/final.spef \
   --config $(GRADE_CONFIG) --limits $(LIMITS_FILE)
 
-.PHONY: ir-modes check-ir-modes-fail ir-signoff
+.PHONY: ir-modes check-ir-modes-fail ir-signoff check-ir-signoff-fail
 
 ir-modes:
 	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes '$(IR_MODES)' --work $(IR_WORK) \
@@ -38,3 +38,12 @@ ir-signoff:
 	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes signoff \
 	  --work $(SIM_WORK)/ir_signoff_$(RUN) --signoff-report $(IR_SIGNOFF_REPORT)
 
+# The comparison on sign-off folders that lack a report, a rail or a figure, where it must fail
+check-ir-signoff-fail:
+	$(PYTHON) tests/ir_modes.py --config $(GRADE_CONFIG) --work $(SIM_WORK)/ir_signoff_bad --modes signoff --parse-signoff \
+	  --signoff-report tests/cases/ir_signoff_missing --must-fail 'cannot read the sign-off report'
+	$(PYTHON) tests/ir_modes.py --config $(GRADE_CONFIG) --work $(SIM_WORK)/ir_signoff_bad --modes signoff --parse-signoff \
+	  --signoff-report tests/cases/ir_signoff_no_vss --must-fail 'no drop/VSS item'
+	$(PYTHON) tests/ir_modes.py --config $(GRADE_CONFIG) --work $(SIM_WORK)/ir_signoff_bad --modes signoff --parse-signoff \
+	  --signoff-report tests/cases/ir_signoff_no_average --must-fail 'VSS.log: the IR report has no Average IR drop'
+	@echo "check-ir-signoff-fail: every bad sign-off folder failed"

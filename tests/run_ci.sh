@@ -51,6 +51,7 @@ step early-signoff verdict signoff/fujairah_its.toml build/ci_early.log --early 
   --out build/signoff-early
 step floorplan-checks-on-bad-inputs make check-cases
 step scan-wire-on-a-bad-input make check-scan-wire-fail
+step ir-signoff-on-bad-sign-off-folders make check-ir-signoff-fail
 step four-state-reset make reset-x
 
 echo "ci:${failures:- no failures}"
