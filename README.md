@@ -216,6 +216,7 @@ Other targets:
 | `make clock-structure` | Levels, buffers, trunk, insertion and skew of each clock tree at SS and FF, and a picture of the core_clk tree |
 | `make timing-summary` | Worst setup and hold, TNS, violating endpoints and the worst paths of every mode and corner, read from a finished sign-off run |
 | `make ir-modes` | Power and static IR drop of all-hit, concurrent BIST, scan shift and capture, each from its own activity |
+| `make ir-signoff` | The own drop solver on the sign-off command's IR workload, window and macro power, both rails compared with the `power` and `ir` figures of a sign-off run in `IR_SIGNOFF_REPORT` |
 | `make clock-report-final` | Skew over every core_clk sink with the macros, and the reg_clk balance, on the extracted final layout |
 | `make floorplan-final`, `make slvt-final` | Starting utilization, outline, chains, lockup latches and the SLVT share on the final layout |
 | `make scan-wire` | Routed wire that serves only the scan chains, against the routed signal wire |
@@ -223,7 +224,7 @@ Other targets:
 | `make ir` | Static IR estimate from the placed design |
 | `make model` | The protocol models (outside CI) |
 | `make reset-x`, `make scan-shift`, `make netlist-bist` | The project's own simulation checks on the RTL and netlists |
-| `make check-cases`, `make check-sims-fail`, `make check-clock-case`, `make check-scan-wire-case`, `make check-scan-wire-fail`, `make check-power-fail`, `make check-ir-modes-fail`, `make check-clock-structure-fail`, `make check-timing-summary-fail`, `make check-handoff-fail`, `make check-counter-saturate-fail` | The project's checks run on inputs that break their rules; each must fail |
+| `make check-cases`, `make check-sims-fail`, `make check-clock-case`, `make check-scan-wire-case`, `make check-scan-wire-fail`, `make check-power-fail`, `make check-ir-modes-fail`, `make check-ir-signoff-fail`, `make check-clock-structure-fail`, `make check-timing-summary-fail`, `make check-handoff-fail`, `make check-counter-saturate-fail` | The project's checks run on inputs that break their rules; each must fail |
 
 Build output goes to `build/`, which may be a link to a larger disk.
 
