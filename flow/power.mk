@@ -28,6 +28,8 @@ check-ir-modes-fail:
 	  --layout-edit tests/cases/ir_modes_weak_grid.tcl --must-fail '^bist: drop above'
 	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns 0.909 --modes bist --work $(IR_WORK)_period \
 	  --must-fail 'core_clk simulated at 910 ps'
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes capture --work $(IR_WORK)_upper_power \
+	  --layout-edit tests/cases/ir_modes_upper_power.tcl --must-fail 'the solver took .* \(upper\)'
 	@echo "check-ir-modes-fail: every check failed on its bad input"
 
 # The own solver on the sign-off command's IR workload, window and macro power, against the figures of a
