@@ -1064,7 +1064,7 @@ def signoff_lines(result, signoff, tolerance=SIGNOFF_TOLERANCE_PCT):
         average = percent_apart(own["average_drop_v"] * 1e3, theirs["average_mv"])
         lines.append(f"  {rail:4}  {100.0 * own['worst_pin_drop_v'] / own['supply_v']:6.3f} % {worst_mv:6.2f} mV  "
                      f"{theirs['drop_pct']:6.3f} % {theirs['drop_mv']:6.3g} mV  {worst:+6.1f}%  "
-                     f"{own['average_drop_v'] * 1e3:8.3g} mV  {theirs['average_mv']:13.3g} mV  {average:+6.1f}%")
+                     f"{own['average_drop_v'] * 1e3:8.2f} mV  {theirs['average_mv']:13.2f} mV  {average:+6.1f}%")
         lines.append(f"        worst at {own['worst_instance']} (own), {theirs['at']} (sign-off)")
         over += [f"{rail} {what} {value:+.1f} %" for what, value in (("worst", worst), ("average", average))
                  if abs(value) > tolerance]
@@ -1242,6 +1242,8 @@ def body():
     if heavier:
         say(CHECK, heavier.split(": ", 1)[1])
     say(CHECK, f"report {os.path.relpath(report.absolute(), ROOT)}")
+    if signoff:
+        say(CHECK, f"comparison with the sign-off run in {os.path.relpath((folder / 'ir_signoff.rpt').absolute(), ROOT)}")
     return passed
 
 
