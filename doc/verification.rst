@@ -639,9 +639,195 @@ simulated.
 The same run's upper bound for the all-hit workload is 1.48% on VDD and 2.03%
 on VSS at 83.3 mW. The sign-off command read 1.64% on its worse rail at
 80.6 mW for the BIST workload in the same run, and 1.54% and 1.65% at 83.9 mW
-for the all-hit workload on the layout of the third pass. The two feed the
-rails and take the upper metal's resistance in their own ways, and the cause of
-the difference on VSS was not looked into.
+for the all-hit workload on the layout of the third pass. The causes of the
+difference are given in `IR drop against the sign-off command`_.
+
+IR drop against the sign-off command
+------------------------------------
+
+The sign-off command's ``ir`` check solves the static drop of each rail with a
+solver of its own, at the power that its ``power`` check finds. To compare the
+project's solver with it, run those two checks into a folder of your own and
+then ``make ir-signoff`` on that folder:
+
+.. code-block:: sh
+
+   signoff run signoff/fujairah_its_eco.toml --only power,ir --out build/so_ir_8000
+   make ir-signoff RUN=fujairah_its_eco IR_SIGNOFF_REPORT=build/so_ir_8000
+
+The target runs ``ir-modes`` in a mode of its own, ``signoff``, which sets the
+power as the sign-off command does:
+
+- the workload and window of ``[power]`` in the grade's sign-off settings, the
+  bench's ``bist`` run from ``bist_all_start_ns`` to ``bist_all_end_ns``, with
+  each bound placed on the nearest falling edge of ``core_clk``;
+- the constraints of the first mode, ``func``, which the report names as the
+  mode of its power;
+- the logic at TT with the extracted parasitics, and each macro at its Liberty
+  power with ``[power] macro_mw`` added, since the sign-off command adds it to
+  every instance;
+- the bump feed points that the power grid stage writes, which are the points
+  of ``[power] sources``.
+
+It prints the worst and average drop of each rail and the total power beside
+the sign-off figures, with each difference in percent, and writes them to
+``ir_signoff.rpt`` in ``build/simchecks/ir_signoff_RUN/``. The sign-off figures
+are read before anything is simulated. A folder without ``report.json``, a
+``power`` or ``ir`` check, a ``drop/VDD`` or ``drop/VSS`` item, the power
+figure, the window note or a line of a rail's solver log stops the target, and
+so does a run whose workload, mode or corner is not that of ``[power]``.
+``make check-ir-signoff-fail`` shows three of these failures on folders in
+``tests/cases/``. A difference over 5% is listed at the end of the report but
+does not fail the target.
+
+The figures below come from ``make ir-signoff`` (``THREADS=4``) at commit
+26b8845 and from the two ``signoff run`` commands with ``--only power,ir`` into
+``build/so_ir_8000`` and ``build/so_ir_8800``, all run on the layouts of one
+``make grade`` build. Sign-off percentages are taken of 0.7 V, as the check
+gives them. The two simulations place the window at different times. The own
+window is 192 cycles in both grades, and the sign-off window 192 ns and 175 ns,
+in whole ns.
+
+.. list-table:: Release 1.1 (``RUN=fujairah_its_eco``, final DEF MD5 c59abcf3dd31c8baaaa3078d755a627f); windows 5209 to 5401 ns (own) and 5357 to 5549 ns (sign-off)
+   :header-rows: 1
+
+   * - Rail
+     - Own drop
+     - Sign-off drop
+     - Difference
+     - Power, own / sign-off
+   * - VDD, worst
+     - 1.485% (10.40 mV)
+     - 1.541% (10.79 mV)
+     - -3.6%
+     - 80.40 / 80.63 mW (-0.3%)
+   * - VDD, average
+     - 2.60 mV
+     - 3.02 mV
+     - -13.9%
+     - 80.40 / 80.63 mW
+   * - VSS, worst
+     - 2.026% (14.18 mV)
+     - 1.643% (11.50 mV)
+     - +23.3%
+     - 80.40 / 80.63 mW
+   * - VSS, average
+     - 2.58 mV
+     - 2.83 mV
+     - -8.8%
+     - 80.40 / 80.63 mW
+
+.. list-table:: Speed grade 8800 (``RUN=fujairah_its_8800``, final DEF MD5 38fd51cce20273cadaff2f9db6c37788); windows 4780.6 to 4955.0 ns (own, 192 cycles of 908 ps) and 4991 to 5166 ns (sign-off)
+   :header-rows: 1
+
+   * - Rail
+     - Own drop
+     - Sign-off drop
+     - Difference
+     - Power, own / sign-off
+   * - VDD, worst
+     - 1.632% (11.42 mV)
+     - 1.692% (11.84 mV)
+     - -3.5%
+     - 88.30 / 88.55 mW (-0.3%)
+   * - VDD, average
+     - 2.86 mV
+     - 3.31 mV
+     - -13.6%
+     - 88.30 / 88.55 mW
+   * - VSS, worst
+     - 2.224% (15.57 mV)
+     - 1.803% (12.62 mV)
+     - +23.4%
+     - 88.30 / 88.55 mW
+   * - VSS, average
+     - 2.84 mV
+     - 3.11 mV
+     - -8.7%
+     - 88.30 / 88.55 mW
+
+The power agrees within 0.3%, and in both solvers the worst drop of each rail
+is at the same macro (``u_pending.u_buffer.u_macro`` on VDD,
+``u_res_cache.u_way0.u_macro`` on VSS). The rest comes from three differences
+in how the rails are modelled. They were separated on the release 1.1 layout by
+diagnostic runs that gave the project's solver, and OpenROAD 26Q2, which the
+sign-off command's ``ir`` check runs, the instance powers of the sign-off run's
+``ir`` check (80.63 mW), one step at a time:
+
+.. list-table:: Worst drop on the release 1.1 layout, one change at a time
+   :header-rows: 1
+
+   * - Solver and inputs
+     - VDD
+     - VSS
+   * - Project's solver, own resistances and feed points (``make ir-signoff``, 80.40 mW)
+     - 10.40 mV
+     - 14.18 mV
+   * - The same with the sign-off run's instance powers
+     - 10.4 mV
+     - 14.2 mV
+   * - M8 and M9 at 0.401 ohm/sq
+     - 11.5 mV
+     - 15.0 mV
+   * - Each feed point a 1.6 um square
+     - 11.40 mV
+     - 14.93 mV
+   * - OpenROAD on the same DEF, powers, resistances and feed points
+     - 10.69 mV
+     - 11.83 mV
+   * - The sign-off command's ``ir`` check
+     - 10.79 mV
+     - 11.50 mV
+
+The causes, in order of size:
+
+- **Macro current (VSS +26%, VDD +7%).** The project's solver spreads each
+  macro's current evenly over the nodes of its supply pins, which are the M4
+  stripes across the macro in its LEF, and takes the stripes' own resistance.
+  The sign-off command's solver joins those nodes to one node of the instance,
+  so the current enters the grid where the grid is stiffest. The difference is
+  at the macros alone: on the same inputs the standard cells' pins agree within
+  3% on average on both rails, while the macros' pins differ by up to 49% on
+  VSS. On ``u_res_cache.u_way0.u_macro`` the VSS stripes run up to y = 87.7 um,
+  4 um above the last via stack to M8, and their current runs along the M5
+  straps to it. The sign-off command's own current file shows the M4-to-M5 vias of
+  one such strap carrying 98 uA near the stack and 35 uA at the top, where the
+  project's solver puts about 90 uA on each. Solved in ngspice as the SPICE
+  deck that the project's solver writes, with each macro's current fed into one
+  node joined to all of its pin nodes, the same network gives 10.38 mV on VSS
+  instead of 14.92 mV. The project's model is kept: an SRAM draws its current
+  over its whole array, so it is the more pessimistic of the two, and no
+  setting of the router changes it.
+- **M8 and M9 resistance (own VDD -10%, VSS -5%).** The project gives M8 and M9
+  the sheet resistances of the kit's extraction rules (0.338 and 0.356 ohm/sq,
+  ``m8_resistance`` and ``m9_resistance`` in ``flow/settings.tcl``), which the
+  extraction and the timing use too. The sign-off command takes 0.401 ohm/sq,
+  the value of M7, for both. The project's values are kept.
+- **Feed points (about 1%).** The project feeds each bump point as a 0.5 um
+  square on its M9 strap, the sign-off command as a 1.6 um square, the strap's
+  width.
+
+The worst VDD drop is therefore 3.5% under the sign-off figure, where the
+resistance and the macro model nearly cancel, and the worst VSS drop is 23%
+over it. Both are left as they are, and both grades stay under the 2.4% limit
+on either solver. Each solver averages over the nodes of its own network, and
+the two divide the grid differently, so the averages are compared loosely. On
+the same inputs, resistances and feed points the project's solver averages 3%
+under OpenROAD (2.85 against 2.94 mV on VDD, 2.82 against 2.90 mV on VSS), and
+the rest of the average difference is the M8 and M9 resistance and the feed
+points.
+
+Not checked:
+
+- The diagnostic runs were made on release 1.1 only. The speed grade shares
+  its grid, macros and feed points, and shows the same differences within
+  0.3 points, but its steps were not run.
+- The scripts of the diagnostic runs are not kept in the repository. They read
+  the instance powers from the script that the sign-off command printed in its
+  ``ir`` folder.
+- The remaining 0.9% (VDD) and 2.7% (VSS) between OpenROAD on the project's
+  feed points and the sign-off check, which feeds the rails its own way, was
+  not looked into.
 
 Counter saturation
 ------------------
