@@ -8,7 +8,7 @@ IR_INPUTS = --simulator '$(SIMULATOR)' --layout '$(call layout,$(THREADS),{scrip
   --netlist $(RESULTS)/final.v --db $(RESULTS)/final.odb --spef $(RESULTS)/final.spef \
   --config $(GRADE_CONFIG) --limits $(LIMITS_FILE)
 
-.PHONY: ir-modes check-ir-modes-fail
+.PHONY: ir-modes check-ir-modes-fail ir-signoff check-ir-signoff-fail
 
 ir-modes:
 	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes '$(IR_MODES)' --work $(IR_WORK) \
@@ -28,4 +28,24 @@ check-ir-modes-fail:
 	  --layout-edit tests/cases/ir_modes_weak_grid.tcl --must-fail '^bist: drop above'
 	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns 0.909 --modes bist --work $(IR_WORK)_period \
 	  --must-fail 'core_clk simulated at 910 ps'
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes capture --work $(IR_WORK)_upper_power \
+	  --layout-edit tests/cases/ir_modes_upper_power.tcl --must-fail 'the solver took .* \(upper\)'
 	@echo "check-ir-modes-fail: every check failed on its bad input"
+
+# The own solver on the sign-off command's IR workload, window and macro power, against the figures of a
+# sign-off run of power and ir in IR_SIGNOFF_REPORT (its --out folder)
+IR_SIGNOFF_REPORT ?=
+ir-signoff:
+	$(if $(IR_SIGNOFF_REPORT),,$(error ir-signoff: set IR_SIGNOFF_REPORT to the folder of a sign-off run of power and ir))
+	$(PYTHON) tests/ir_modes.py $(IR_INPUTS) --period-ns $(CORE_PERIOD_NS) --modes signoff \
+	  --work $(SIM_WORK)/ir_signoff_$(RUN) --signoff-report $(IR_SIGNOFF_REPORT)
+
+# The comparison on sign-off folders that lack a report, a rail or a figure, where it must fail
+check-ir-signoff-fail:
+	$(PYTHON) tests/ir_modes.py --config $(GRADE_CONFIG) --work $(SIM_WORK)/ir_signoff_bad --modes signoff --parse-signoff \
+	  --signoff-report tests/cases/ir_signoff_missing --must-fail 'cannot read the sign-off report'
+	$(PYTHON) tests/ir_modes.py --config $(GRADE_CONFIG) --work $(SIM_WORK)/ir_signoff_bad --modes signoff --parse-signoff \
+	  --signoff-report tests/cases/ir_signoff_no_vss --must-fail 'no drop/VSS item'
+	$(PYTHON) tests/ir_modes.py --config $(GRADE_CONFIG) --work $(SIM_WORK)/ir_signoff_bad --modes signoff --parse-signoff \
+	  --signoff-report tests/cases/ir_signoff_no_average --must-fail 'VSS.log: the IR report has no Average IR drop'
+	@echo "check-ir-signoff-fail: every bad sign-off folder failed"

@@ -53,6 +53,7 @@ step early-signoff verdict signoff/fujairah_its.toml build/ci_early.log --early 
   --out build/signoff-early
 step floorplan-checks-on-bad-inputs make check-cases
 step scan-wire-on-a-bad-input make check-scan-wire-fail
+step ir-signoff-on-bad-sign-off-folders make check-ir-signoff-fail
 step four-state-reset make reset-x
 step hand-off-kit make check-kit
 step hand-off-kit-on-a-bad-input make check-kit-fail
