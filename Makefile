@@ -231,7 +231,7 @@ SIGNOFF_ARGS ?=
 LAYOUT_CHECKS := clock-report-final clock-structure floorplan-final slvt-final scan-wire workload-power ir-modes reset-x \
   scan-shift netlist-bist handoff $(if $(filter $(ECO_RUN),$(SIGNOFF_RUN)),check-start counter-saturate) \
   $(if $(filter $(GRADE_RUN),$(SIGNOFF_RUN)),check-start check-release-1-1 counter-saturate pin-order-1-1)
-PROJECT_CHECKS := $(LAYOUT_CHECKS) timing-summary
+PROJECT_CHECKS := $(LAYOUT_CHECKS) timing-summary $(if $(filter $(ECO_RUN) $(GRADE_RUN),$(SIGNOFF_RUN)),ir-signoff)
 
 # Run one project check into its log and note the result: $(call project_check,CHECK)
 define project_check
@@ -243,7 +243,7 @@ endef
 
 # The hand-off views are built before the sign-off command, which compares
 # them with the kit. The checks of the layout run beside it, and the timing
-# summary reads its reports after it.
+# summary and the IR comparison read its reports after it.
 signoff:
 	rm -rf $(START) $(ECO_RESULTS) $(GRADE_RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
 	$(MAKE) RUN=$(SIGNOFF_RUN) final $(if $(filter $(GRADE_RUN),$(SIGNOFF_RUN)),$(GRADE_RESULTS)/design.json,synth) \
@@ -254,6 +254,7 @@ signoff:
 	  $(foreach check,$(LAYOUT_CHECKS),$(call project_check,$(check));) \
 	  wait $$run; tail -3 $(SIGNOFF_OUT).log
 	@$(call project_check,timing-summary)
+	@$(if $(filter $(ECO_RUN) $(GRADE_RUN),$(SIGNOFF_RUN)),export IR_SIGNOFF_REPORT=$(SIGNOFF_OUT); $(call project_check,ir-signoff))
 	@cat $(SIGNOFF_OUT).checks
 	@grep -h '^SIGNOFF' $(SIGNOFF_OUT).log
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log && ! grep -q FAILED $(SIGNOFF_OUT).checks
