@@ -173,7 +173,8 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - not recorded
      - 0 router violations, 0 in judged deck rules
      - 68,326
-     - 10,054 cells (sign-off)   * - :doc:`speed-grade-8800`, release 1.2
+     - 10,054 cells (sign-off)
+   * - :doc:`speed-grade-8800`, release 1.2
      - 6d1dd63
      - Vt swaps and sizing on the release 1.1 layout, whole sign-off PASS
        with ``--release``, every project check passed
@@ -196,3 +197,4 @@ clock tree is built. Cells are placed cells, fill and taps aside.
    closing-pass
    release-1-1
    speed-grade-8800
+   release-1-3
