@@ -185,6 +185,17 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - 0 router violations, 0 in judged deck rules
      - 68,326
      - 10,054 cells (sign-off)
+   * - :doc:`release-1-3`, release runs
+     - the commit that carries the kit and this row
+     - hand-off kit of both grades, no layout change; whole sign-off of
+       release 1.1 and of the grade with ``--release``
+     - +63.8 (1.1), +3.3 (grade), sign-off, extracted
+     - 0
+     - +5.9 (1.1), +5.8 (grade) at FF, sign-off
+     - not recorded
+     - 0 router violations, 0 in judged deck rules
+     - 68,326
+     - 10,054 cells (grade, sign-off)
 
 .. toctree::
    :hidden:

@@ -220,9 +220,33 @@ averages and the windows.
 Release runs
 ------------
 
-XXX
+The two release runs, ``make signoff SIGNOFF_ARGS=--release`` (release 1.1)
+and ``make signoff SIGNOFF_RUN=fujairah_its_8800 SIGNOFF_ARGS=--release``
+(the grade), each start from a clean clone of the commit that first carries
+this record and the kit, placed beside the lock, with an empty build folder.
+Their report lines and figures are added here once they end.
 
 What failed or went unchecked
 -----------------------------
 
-XXX
+* Failed and fixed on the way: two builds' GDS differed by the stream dates
+  until the hand-off copy set them to zero; the model check failed in
+  ``shift`` at ``reg_rst_n`` until it read every port of a ``set_max_delay``;
+  the lockup fault lacked the final netlist in the sign-off command's copy
+  until its entry named it under ``needs``.
+* The ``bist`` model standing in for the ``func`` one passes the model check,
+  which compares each port's worst setup and hold slack only. An error in an
+  arc that does not set a port's worst slack is not seen.
+* Two faults, ``doorbell_twice`` and ``msi_ready_in_reset`` at 908 ps, pass
+  the locked bench. The project's own directed tests catch them; the locked
+  bench is unchanged.
+* The project's IR solver reads VSS 23% above the sign-off command's (see
+  above). The step-by-step diagnostics that found the cause are not in the
+  repository.
+* The abstract, GDS, netlist and parasitics are not committed; only their
+  MD5s are, so integration that takes them from the kit must rebuild them.
+* The models carry timing only: they hold no power or leakage figures.
+* ``core_rst_n`` and ``reg_rst_n`` stay out of the model comparison; the
+  integration notes give their worst paths and how to time them.
+* The grade's reset paths in ``capture`` pass by +3.3 ps on the project's
+  own one-period bound.

@@ -23,8 +23,8 @@ abstract, pin order and bump map.
 
 | Grade | Release | Clocks | Layout | Signed off |
 |---|---|---|---|---|
-| 8000 | 1.1 | `core_clk` 1.0 ns, `reg_clk` 2.0 ns | release 1.0's layout with the saturating counters patched in, final DEF MD5 c59abcf3dd31c8baaaa3078d755a627f | XXX |
-| 8800 | 1.2 | `core_clk` 908 ps, `reg_clk` 1.816 ns | release 1.1's layout with 631 Vt swaps and 6 sized cells, final DEF MD5 38fd51cce20273cadaff2f9db6c37788 | XXX |
+| 8000 | 1.1 | `core_clk` 1.0 ns, `reg_clk` 2.0 ns | release 1.0's layout with the saturating counters patched in, final DEF MD5 c59abcf3dd31c8baaaa3078d755a627f | release 1.3 run of release 1.1 |
+| 8800 | 1.2 | `core_clk` 908 ps, `reg_clk` 1.816 ns | release 1.1's layout with 631 Vt swaps and 6 sized cells, final DEF MD5 38fd51cce20273cadaff2f9db6c37788 | release 1.3 run of the grade |
 
 Release 1.3 changes no layout and no RTL. It adds the hand-off kit of both
 grades and the sign-off of it: committed views that the sign-off command's
@@ -39,40 +39,44 @@ only as the start of both grades.
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 | +63.8 ps in `func` and `bist`, +43.1 ps in `capture` | XXX |
-| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | XXX |
-| Hold at SS and FF, every mode | slack of at least 0 | +5.9 ps at FF, +27.6 ps at SS | XXX |
-| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | XXX |
-| Error and drop counters | stop at 0xFFFF_FFFF | 126 cases pass on the RTL and both netlists | XXX |
-| Clock skew with macros | 80 ps | 44.1 ps at SS, 32.1 ps at FF | XXX |
-| Static IR at the heavier workload's power | 2.4% per rail | 1.64% on concurrent BIST | XXX |
-| SLVT share | at most 35% of cells | 0.1% | XXX |
-| Scan | 16 chains within 1% of the average, scan wire under 4% | 804 to 805 flops, 3.38% | XXX |
-| Coverage and mutants | 90% of lines and branches; the sign-off command's draw | 99.8%, 98.6%; 29 of 30, 19 of 20 | XXX |
-| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.83 ps at most | XXX |
-| Hand-off kit | each committed view equal to the fresh build | XXX | XXX |
-| Planted faults | each caught | XXX | XXX |
-| Sign-off | SIGNOFF PASS with `--release` | XXX | XXX |
+| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 | +63.8 ps in `func` and `bist`, +43.1 ps in `capture` | release 1.3 run |
+| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | release 1.3 run |
+| Hold at SS and FF, every mode | slack of at least 0 | +5.9 ps at FF, +27.6 ps at SS | release 1.3 run |
+| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | release 1.3 run |
+| Error and drop counters | stop at 0xFFFF_FFFF | 126 cases pass on the RTL and both netlists | release 1.3 run |
+| Clock skew with macros | 80 ps | 44.1 ps at SS, 32.1 ps at FF | release 1.3 run |
+| Static IR at the heavier workload's power | 2.4% per rail | 1.64% on concurrent BIST | release 1.3 run |
+| SLVT share | at most 35% of cells | 0.1% | release 1.3 run |
+| Scan | 16 chains within 1% of the average, scan wire under 4% | 804 to 805 flops, 3.38% | release 1.3 run |
+| Coverage and mutants | 90% of lines and branches; the sign-off command's draw | 99.8%, 98.6%; 29 of 30, 19 of 20 | release 1.3 run |
+| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.83 ps at most | release 1.3 run |
+| Hand-off kit | each committed view equal to the fresh build | 20 of 20 views equal (`rebuilt`), 4 of 4 large views at their manifest MD5 | release 1.3 run |
+| Planted faults | each caught | 8 of 8 caught (`faults`) | release 1.3 run |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, every project check passed | release 1.3 run |
 
 ### Speed grade 8800
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 at 908 ps | +21.2 ps in `func` and `bist`, +3.3 ps in `capture` | XXX |
-| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | XXX |
-| Hold at SS and FF, every mode | slack of at least 0 | +5.8 ps at FF, +29.7 ps at SS | XXX |
-| Outline, pins, pin order, bump map | release 1.1's | unchanged (`frozen`, `pin-order-1-1`) | XXX |
-| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | XXX |
-| Clock skew with macros | 80 ps | 44.1 ps at SS, 32.0 ps at FF | XXX |
-| Static IR at the heavier workload's power | 2.4% per rail | 1.80% on concurrent BIST, 88.6 mW | XXX |
-| SLVT share | at most 35% of cells | 1.0% | XXX |
-| Memory BIST on the final netlist | passes at 908 ps and names a failing macro | passes, names each of the 11 | XXX |
-| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.60 ps at most | XXX |
-| Hand-off kit | each committed view equal to the fresh build | XXX | XXX |
-| Planted faults | each caught | XXX | XXX |
-| Sign-off | SIGNOFF PASS with `--release` | XXX | XXX |
+| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 at 908 ps | +21.2 ps in `func` and `bist`, +3.3 ps in `capture` | release 1.3 run |
+| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | release 1.3 run |
+| Hold at SS and FF, every mode | slack of at least 0 | +5.8 ps at FF, +29.7 ps at SS | release 1.3 run |
+| Outline, pins, pin order, bump map | release 1.1's | unchanged (`frozen`, `pin-order-1-1`) | release 1.3 run |
+| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | release 1.3 run |
+| Clock skew with macros | 80 ps | 44.1 ps at SS, 32.0 ps at FF | release 1.3 run |
+| Static IR at the heavier workload's power | 2.4% per rail | 1.80% on concurrent BIST, 88.6 mW | release 1.3 run |
+| SLVT share | at most 35% of cells | 1.0% | release 1.3 run |
+| Memory BIST on the final netlist | passes at 908 ps and names a failing macro | passes, names each of the 11 | release 1.3 run |
+| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.60 ps at most | release 1.3 run |
+| Hand-off kit | each committed view equal to the fresh build | 20 of 20 views equal (`rebuilt`), 4 of 4 large views at their manifest MD5 | release 1.3 run |
+| Planted faults | each caught | 8 of 8 caught (`faults`) | release 1.3 run |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, every project check passed | release 1.3 run |
 
-The records of releases 1.0, 1.1 and 1.2 hold their full tables and history.
+A "release 1.3 run" is `make signoff ... SIGNOFF_ARGS=--release` of that
+grade from a clean clone of the release 1.3 commit, with an empty build
+folder; the run record "Release 1.3: hand-off kit", section "Release
+runs", names the commit and quotes the reports. The records of releases
+1.0, 1.1 and 1.2 hold their full tables and history.
 
 ## Hand-off kit
 
@@ -103,16 +107,41 @@ and the step each one runs. The test command, which CI runs, is:
 | `make final`, `make check-start` | Release 1.0's layout, and the check of its MD5 |
 
 `make signoff` passes only on SIGNOFF PASS with every project check passed.
-`SIGNOFF_ARGS=--record` writes the run table `runs/signoff.csv`. The other
-targets (stages, project checks and their bad-input cases) are described in
-*Fujairah-ITS verification* and in the run records. Build output goes to
-`build/`, which may be a link to a larger disk.
+`SIGNOFF_ARGS=--record` writes the run table `runs/signoff.csv`. Build output
+goes to `build/`, which may be a link to a larger disk.
+
+Other targets build single stages (`synth`, `place`, `cts`, `route`,
+`final`, `ci-flow`, `equivalence`) or run one project check: `clock-report-final`,
+`clock-structure`, `floorplan-final`, `slvt-final`, `scan-wire`,
+`workload-power`, `ir-modes`, `ir-signoff`, `reset-x`, `scan-shift`,
+`netlist-bist`, `counter-saturate`, `doorbell-once`, `ports-in-reset`,
+`pin-order-1-1`, `timing-summary` and `path-survey`. Each `check-*-fail`
+target runs a check on a bad input, where it must fail. Add `RUN=fujairah_its_eco`
+or `RUN=fujairah_its_8800` for a grade.
 
 ## Open items
 
 Nothing is open in `signoff/pending`. These are known limits of what was run:
 
-XXX
+- The abstract (72 MB), GDS, netlist and parasitics are not committed; the
+  kit holds their MD5s, which every sign-off build is compared with.
+- The model comparison takes each port's worst setup and hold slack. A
+  difference in an arc that does not set a port's worst slack is not seen
+  (the `bist` and `func` models differ by 9.9 ps at `cmd_valid` and compare
+  alike).
+- The project's IR solver reads VSS 23% above the sign-off command's, from
+  the way each spreads a macro's current, and keeps the higher figure.
+- The locked bench misses two planted hazards (a second doorbell, and
+  `msi_ready` open in a core reset at 908 ps); two directed tests of the
+  project catch them. One slot and one lockup latch were planted.
+- The grade's reset paths in `capture` pass with +3.3 ps, on the project's
+  own one-period bound.
+- The DRC deck runs on 72 of the die's 360 windows, and 14 rules that stock
+  blocks break too are not judged. ASAP7 has no LVS deck, and the SRAMs are
+  black boxes with typical timing only.
+- Equivalence is proved with `scan_en` and `scan_mode` at 0, and 33 compare
+  points rest on random cycles. No ATPG patterns exist.
+- The `ID` register reads 0x49545301 in every release and grade.
 
 ## Documents
 
