@@ -186,7 +186,7 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - 68,326
      - 10,054 cells (sign-off)
    * - :doc:`release-1-3`, release runs
-     - the commit that carries the kit and this row
+     - c34dcf0
      - hand-off kit of both grades, no layout change; whole sign-off of
        release 1.1 and of the grade with ``--release``
      - +63.8 (1.1), +3.3 (grade), sign-off, extracted

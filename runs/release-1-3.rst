@@ -220,11 +220,102 @@ averages and the windows.
 Release runs
 ------------
 
-The two release runs, ``make signoff SIGNOFF_ARGS=--release`` (release 1.1)
-and ``make signoff SIGNOFF_RUN=fujairah_its_8800 SIGNOFF_ARGS=--release``
-(the grade), each start from a clean clone of the commit that first carries
-this record and the kit, placed beside the lock, with an empty build folder.
-Their report lines and figures are added here once they end.
+Both release runs started from clean clones of c34dcf0, the commit that
+first carries the kit and this record, placed beside the lock, with empty
+build folders.
+
+The grade, ``make signoff SIGNOFF_RUN=fujairah_its_8800 SIGNOFF_ARGS=--release``,
+gave SIGNOFF PASS with 32 checks passed and every one of its 17 project checks
+passed. Its rebuilt releases 1.0 and 1.1 kept their final DEF MD5s
+(``check-start``, ``check-release-1-1``), and ``md5sum`` of the three final
+DEFs in its build folder gave 7b1d165c21f4b5e16a4f140cf823e530,
+c59abcf3dd31c8baaaa3078d755a627f and 38fd51cce20273cadaff2f9db6c37788::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      20 of 20 items passed, 63 s
+    PASS  frozen       4 of 4 items passed, 1204 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 289 s
+            note: the project is over 3 GB, so its copies lack 126 built files of over 1 MB; a fault's needs = [paths] adds some
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS fujairah_its_8800: 32 passed; not applicable: antenna, levels
+    kit_manifest: PASS 4 views in build/fujairah_its_8800/handoff equal kit/grade_8800/manifest.md5
+    pin-order-1-1: 959 lines, equal to release 1.1's for both neighbours
+    Mode     Corner    Setup      TNS  Failing       Hold      TNS  Failing   Endpoints   Sign-off items
+    func     SS        +21.2      0.0        0      +29.7      0.0        0       27404   pass
+    func     FF       +221.6      0.0        0       +5.8      0.0        0       27404   pass
+    capture  SS         +3.3      0.0        0      +29.7      0.0        0       31854   pass
+    VDD    1.632 %  11.42 mV   1.692 %   11.8 mV    -3.5%      2.86 mV           3.31 mV   -13.6%
+    VSS    2.224 %  15.57 mV   1.803 %   12.6 mV   +23.4%      2.84 mV           3.11 mV    -8.7%
+
+The timing lines are ``timing-summary``'s, and the last two ``ir-signoff``'s,
+own solver against the ``ir`` check (rail, own worst, sign-off worst,
+difference, then the averages).
+
+The sign-off command's ``faults`` check named what caught each fault:
+
+.. list-table:: Faults in the release runs
+   :header-rows: 1
+
+   * - Fault
+     - What the sign-off command saw (the grade's run)
+   * - ``slot_kill_late``
+     - bench ``invalidate``: assertion "writeback to slot 19 that is not
+       replaying"
+   * - ``slot_kill_missing``
+     - bench ``invalidate``: 11 checks failed, an interrupt that matches no
+       MSI taken (stale)
+   * - ``doorbell_twice``
+     - ``make doorbell-once`` exited with 2: "DOORBELL FAIL second request
+       in the period"
+   * - ``forward_without_credit``
+     - bench ``residency``: assertion "forward credit counter overflow"
+   * - ``msi_ready_in_reset``
+     - ``make ports-in-reset`` exited with 2: "msi_ready is 1 while the core
+       is in reset"
+   * - ``axi_ready_in_reset``
+     - bench ``reg_reset``: "AXI ready or response high while the register
+       port is in reset"
+   * - ``bist_fail_bit_lost``
+     - bench ``bist_fail`` with a failing macro: status 3ff4 where all 11
+       fail bits were expected
+   * - ``scan_lockup_removed``
+     - ``make scan-shift`` exited with 2: "SCAN FAIL chain 6"
+
+Release 1.1, ``make signoff SIGNOFF_ARGS=--release``, gave SIGNOFF PASS with
+32 checks passed and every one of its 15 project checks passed. The rebuilt
+release 1.0 kept its MD5 (``check-start``), and ``md5sum`` of the two final
+DEFs in its build folder gave 7b1d165c21f4b5e16a4f140cf823e530 and
+c59abcf3dd31c8baaaa3078d755a627f. The same faults were caught by the same
+checks as in the grade's run (slot 8 in place of slot 19 for
+``slot_kill_late``)::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  rebuilt      20 of 20 items passed, 19 s
+    PASS  frozen       6 of 6 items passed, 538 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 264 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS fujairah_its_eco: 32 passed; not applicable: antenna, levels
+    kit_manifest: PASS 4 views in build/fujairah_its_eco/handoff equal kit/grade_8000/manifest.md5
+    Mode     Corner    Setup      TNS  Failing       Hold      TNS  Failing   Endpoints   Sign-off items
+    func     SS        +63.8      0.0        0      +27.6      0.0        0       27404   pass
+    func     FF       +313.7      0.0        0       +5.9      0.0        0       27404   pass
+    capture  SS        +43.1      0.0        0      +27.6      0.0        0       31854   pass
+    VDD    1.485 %  10.40 mV   1.541 %   10.8 mV    -3.6%      2.60 mV           3.02 mV   -13.9%
+    VSS    2.026 %  14.18 mV   1.643 %   11.5 mV   +23.3%      2.58 mV           2.83 mV    -8.8%
+
+The first release 1.1 run, started beside the grade's, was stopped by the
+machine's out-of-memory killer after 21 of its checks had passed: the two
+sign-off commands held 8.8 and 7.4 GB with 14 timing sessions of about
+1.7 GB between them, on 47 GB. Release 1.1 then ran again alone from a new
+clean clone of the same commit, with the result above. Two whole sign-offs
+side by side do not fit this machine's memory.
+
+Every figure of both runs equals the figure of releases 1.1 and 1.2 that the
+README and the integration notes give: setup, hold, skew, power, IR, scan
+and the model differences did not move, and ``record`` passed 25 of 25
+figures in each run without new rows.
 
 What failed or went unchecked
 -----------------------------

@@ -23,8 +23,8 @@ abstract, pin order and bump map.
 
 | Grade | Release | Clocks | Layout | Signed off |
 |---|---|---|---|---|
-| 8000 | 1.1 | `core_clk` 1.0 ns, `reg_clk` 2.0 ns | release 1.0's layout with the saturating counters patched in, final DEF MD5 c59abcf3dd31c8baaaa3078d755a627f | release 1.3 run of release 1.1 |
-| 8800 | 1.2 | `core_clk` 908 ps, `reg_clk` 1.816 ns | release 1.1's layout with 631 Vt swaps and 6 sized cells, final DEF MD5 38fd51cce20273cadaff2f9db6c37788 | release 1.3 run of the grade |
+| 8000 | 1.1 | `core_clk` 1.0 ns, `reg_clk` 2.0 ns | release 1.0's layout with the saturating counters patched in, final DEF MD5 c59abcf3dd31c8baaaa3078d755a627f | c34dcf0, release 1.3 run of release 1.1 |
+| 8800 | 1.2 | `core_clk` 908 ps, `reg_clk` 1.816 ns | release 1.1's layout with 631 Vt swaps and 6 sized cells, final DEF MD5 38fd51cce20273cadaff2f9db6c37788 | c34dcf0, release 1.3 run of the grade |
 
 Release 1.3 changes no layout and no RTL. It adds the hand-off kit of both
 grades and the sign-off of it: committed views that the sign-off command's
@@ -39,38 +39,38 @@ only as the start of both grades.
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 | +63.8 ps in `func` and `bist`, +43.1 ps in `capture` | release 1.3 run |
-| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | release 1.3 run |
-| Hold at SS and FF, every mode | slack of at least 0 | +5.9 ps at FF, +27.6 ps at SS | release 1.3 run |
-| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | release 1.3 run |
-| Error and drop counters | stop at 0xFFFF_FFFF | 126 cases pass on the RTL and both netlists | release 1.3 run |
-| Clock skew with macros | 80 ps | 44.1 ps at SS, 32.1 ps at FF | release 1.3 run |
-| Static IR at the heavier workload's power | 2.4% per rail | 1.64% on concurrent BIST | release 1.3 run |
-| SLVT share | at most 35% of cells | 0.1% | release 1.3 run |
-| Scan | 16 chains within 1% of the average, scan wire under 4% | 804 to 805 flops, 3.38% | release 1.3 run |
-| Coverage and mutants | 90% of lines and branches; the sign-off command's draw | 99.8%, 98.6%; 29 of 30, 19 of 20 | release 1.3 run |
-| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.83 ps at most | release 1.3 run |
-| Hand-off kit | each committed view equal to the fresh build | 20 of 20 views equal (`rebuilt`), 4 of 4 large views at their manifest MD5 | release 1.3 run |
-| Planted faults | each caught | 8 of 8 caught (`faults`) | release 1.3 run |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, every project check passed | release 1.3 run |
+| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 | +63.8 ps in `func` and `bist`, +43.1 ps in `capture` | c34dcf0, release 1.3 run |
+| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | c34dcf0, release 1.3 run |
+| Hold at SS and FF, every mode | slack of at least 0 | +5.9 ps at FF, +27.6 ps at SS | c34dcf0, release 1.3 run |
+| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | c34dcf0, release 1.3 run |
+| Error and drop counters | stop at 0xFFFF_FFFF | 126 cases pass on the RTL and both netlists | c34dcf0, release 1.3 run |
+| Clock skew with macros | 80 ps | 44.1 ps at SS, 32.1 ps at FF | c34dcf0, release 1.3 run |
+| Static IR at the heavier workload's power | 2.4% per rail | 1.64% on concurrent BIST | c34dcf0, release 1.3 run |
+| SLVT share | at most 35% of cells | 0.1% | c34dcf0, release 1.3 run |
+| Scan | 16 chains within 1% of the average, scan wire under 4% | 804 to 805 flops, 3.38% | c34dcf0, release 1.3 run |
+| Coverage and mutants | 90% of lines and branches; the sign-off command's draw | 99.8%, 98.6%; 29 of 30, 19 of 20 | c34dcf0, release 1.3 run |
+| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.83 ps at most | c34dcf0, release 1.3 run |
+| Hand-off kit | each committed view equal to the fresh build | 20 of 20 views equal (`rebuilt`), 4 of 4 large views at their manifest MD5 | c34dcf0, release 1.3 run |
+| Planted faults | each caught | 8 of 8 caught (`faults`) | c34dcf0, release 1.3 run |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, every project check passed | c34dcf0, release 1.3 run |
 
 ### Speed grade 8800
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 at 908 ps | +21.2 ps in `func` and `bist`, +3.3 ps in `capture` | release 1.3 run |
-| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | release 1.3 run |
-| Hold at SS and FF, every mode | slack of at least 0 | +5.8 ps at FF, +29.7 ps at SS | release 1.3 run |
-| Outline, pins, pin order, bump map | release 1.1's | unchanged (`frozen`, `pin-order-1-1`) | release 1.3 run |
-| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | release 1.3 run |
-| Clock skew with macros | 80 ps | 44.1 ps at SS, 32.0 ps at FF | release 1.3 run |
-| Static IR at the heavier workload's power | 2.4% per rail | 1.80% on concurrent BIST, 88.6 mW | release 1.3 run |
-| SLVT share | at most 35% of cells | 1.0% | release 1.3 run |
-| Memory BIST on the final netlist | passes at 908 ps and names a failing macro | passes, names each of the 11 | release 1.3 run |
-| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.60 ps at most | release 1.3 run |
-| Hand-off kit | each committed view equal to the fresh build | 20 of 20 views equal (`rebuilt`), 4 of 4 large views at their manifest MD5 | release 1.3 run |
-| Planted faults | each caught | 8 of 8 caught (`faults`) | release 1.3 run |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, every project check passed | release 1.3 run |
+| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 at 908 ps | +21.2 ps in `func` and `bist`, +3.3 ps in `capture` | c34dcf0, release 1.3 run |
+| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | c34dcf0, release 1.3 run |
+| Hold at SS and FF, every mode | slack of at least 0 | +5.8 ps at FF, +29.7 ps at SS | c34dcf0, release 1.3 run |
+| Outline, pins, pin order, bump map | release 1.1's | unchanged (`frozen`, `pin-order-1-1`) | c34dcf0, release 1.3 run |
+| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | c34dcf0, release 1.3 run |
+| Clock skew with macros | 80 ps | 44.1 ps at SS, 32.0 ps at FF | c34dcf0, release 1.3 run |
+| Static IR at the heavier workload's power | 2.4% per rail | 1.80% on concurrent BIST, 88.6 mW | c34dcf0, release 1.3 run |
+| SLVT share | at most 35% of cells | 1.0% | c34dcf0, release 1.3 run |
+| Memory BIST on the final netlist | passes at 908 ps and names a failing macro | passes, names each of the 11 | c34dcf0, release 1.3 run |
+| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.60 ps at most | c34dcf0, release 1.3 run |
+| Hand-off kit | each committed view equal to the fresh build | 20 of 20 views equal (`rebuilt`), 4 of 4 large views at their manifest MD5 | c34dcf0, release 1.3 run |
+| Planted faults | each caught | 8 of 8 caught (`faults`) | c34dcf0, release 1.3 run |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, every project check passed | c34dcf0, release 1.3 run |
 
 A "release 1.3 run" is `make signoff ... SIGNOFF_ARGS=--release` of that
 grade from a clean clone of the release 1.3 commit, with an empty build
