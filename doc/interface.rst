@@ -13,7 +13,9 @@ Clocks and resets
 
 Every port but the register port and the TAP is sampled and driven on the
 rising edge of ``core_clk``. A transfer on a valid/ready pair happens at an edge
-where both are high.
+where both are high. An input valid may fall before its transfer.
+``mreq_valid`` and its request stay until ``mreq_ready`` takes them, unless a
+core reset withdraws them.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +114,8 @@ set above bit 19, or whose event ID has a bit set above bit 15, is dropped and
 counted in ``RANGE_DROPS``. ``msi_ready`` is low while ``CTRL.ENABLE`` is 0,
 during a SYNC command, while BIST drains or runs, while the slice runs out
 of free translation slots, and for single cycles that make room for cache
-fills and for translations that are started again. With every table entry cached and credits
+fills and for translations that are started again. All 24 slots
+(``SLOT_COUNT``) can hold translations that miss. With every table entry cached and credits
 available, one MSI is taken every cycle. The slice keeps no order between
 translations, even of one device and event: a translation that misses can be
 forwarded after later ones that hit.
@@ -241,8 +244,9 @@ Only the fields that an opcode uses are checked. A command with another opcode
 or a used field out of range changes nothing, completes with
 ``cmd_cpl_error`` high and is counted in ``CMD_ERRORS``. The slice takes one
 command at a time. ``cmd_ready`` is low while a command is in progress, while
-BIST drains or runs, and after a core reset until ``mrsp_idle``. From the cycle after a SYNC is taken, ``msi_ready`` stays low until the SYNC
-completes.
+BIST drains or runs, and after a core reset until ``mrsp_idle``. An MSI may
+still be taken at the edge after the one that takes a SYNC. From the next
+edge, ``msi_ready`` stays low until the SYNC completes.
 
 An invalidation takes effect in one cycle. A translation that is already in
 the forward register when the invalidation applies is sent as it is. Any translation in flight that used
@@ -274,6 +278,8 @@ Residency link
    * - 15:0
      - vPE ID
 
+Bits 61:48 and 31:16 are ignored.
+
 Updates are applied one at a time in arrival order. The updates for one vPE
 must reach the slice in the order of the handshakes, across redistributors: a
 resident update only after the previous table written update, and table
@@ -284,7 +290,8 @@ write of its own bytes. The acknowledgement goes to the
 redistributor named in the update, which is not compared with the vPE entry.
 An update that the vPE's state in memory does not
 expect is a protocol error: it is counted in ``PROTOCOL_ERRORS`` and changes
-nothing, and no acknowledgement is sent.
+nothing, and no acknowledgement is sent. Every expected state includes a
+valid entry.
 
 .. list-table:: Updates
    :header-rows: 1
@@ -401,12 +408,22 @@ may be outstanding together. The slice keeps its table reads and its pending
 line traffic apart only through these rules, so software must place the
 device, ITT, vPE and pending tables in separate 32-byte words.
 
+A translation's table read that returns ``mrsp_error`` is dropped (see
+`Translation`_). A residency update or doorbell request whose vPE entry read or
+write returns ``mrsp_error`` ends there, with no acknowledgement, doorbell or
+protocol error, and the entry may hold the write. Software must then bring the
+entry and the redistributor back into agreement, as after a core reset. Until
+then the vPE's held masks wait, and so does a BIST drain. A pending-line
+write-back that fails loses its bits.
+
 Register port
 -------------
 
 AXI4-Lite on ``reg_clk``, 32-bit data, 4 KiB of address space, signals
 ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*`` and ``axi_r*``. Every response
-is OKAY. Unmapped addresses read as zero and ignore writes. The slave handles
+is OKAY. Unmapped addresses read as zero and ignore writes. Byte strobes are
+honoured, and address bits 1:0 are ignored. Bits outside a register's fields
+read as zero and ignore writes. The slave handles
 one write and one read at a time; when a write and a read are both ready in one
 cycle, the write is done first.
 
@@ -431,7 +448,7 @@ cycle, the write is done first.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - bits 1:0 live, others 0
      - bit 0 pipeline idle, bit 1 memory link ready after reset, bit 2 BIST
        draining, bit 3 BIST running, bit 4 BIST done, bit 5 BIST pass
    * - 0x010
@@ -563,8 +580,10 @@ March C- then runs on all eleven macros at once. At the end every cache entry
 and pending line is invalidated and the ports reopen. Clearing the start bit or
 resetting the TAP stops a run at any point. A run stopped while draining
 reopens the ports with every cache entry and pending line kept, because no
-macro has been written; a run stopped later ends as a completed run does. Status bits
-stay until the next run starts.
+macro has been written; a run stopped later ends as a completed run does. A
+stopped run ends with done and pass at 0. Status bits stay until the next run
+starts. After a core reset, a start bit that is still 1 begins no run until it
+is cleared and set again.
 
 .. list-table:: Fail bits
    :header-rows: 1

@@ -329,8 +329,9 @@ models must be changed and run again.
 #. The doorbell goes to the redistributor in the vPE entry when the rung
    write's response returns.
 #. ``credit_avail`` is computed from the count after the coming edge.
-#. The environment of the message model follows two rules that the
-   Fujairah-ITS interface should state (see `Environment rules`_).
+#. The environment of the message model follows the two rules on the order
+   of residency updates and on table written that the Fujairah-ITS
+   interface, section Residency link, states (see `Environment rules`_).
 
 Counterexamples and proposed changes
 ------------------------------------
@@ -467,8 +468,8 @@ Environment rules
 ^^^^^^^^^^^^^^^^^
 
 The message model assumes two rules that the Fujairah-ITS interface, section
-Residency link, does not state. Without them a correct slice rejects an update
-as a protocol error and sends no acknowledgement, so a redistributor waits for
+Residency link, states. Without them a correct slice rejects an update as a
+protocol error and sends no acknowledgement, so a redistributor waits for
 ever.
 
 * The residency updates for one vPE reach the slice in the order they were
