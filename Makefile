@@ -7,30 +7,19 @@ THREADS ?= 4
 PLACE_THREADS ?= 8
 RTL_SOURCES := rtl/its_pkg.sv $(filter-out rtl/its_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# Release 1.1 is an ECO on the routed layout of release 1.0, which this run
-# rebuilds from the frozen RTL. The ECO run synthesizes a copy of the RTL with
-# the patches of eco/ applied.
+# The 8000 grade is the RTL laid out in the strip. The speed grade 8800 is its
+# layout repaired for the grade's clocks, with settings and constraints that
+# only its run reads.
 START := build/$(DESIGN)
-ECO_RUN := $(DESIGN)_eco
-ECO_RESULTS := build/$(ECO_RUN)
-ECO_SOURCES := $(patsubst rtl/%,$(ECO_RESULTS)/source/%,$(RTL_SOURCES))
-# The speed grade 8800 is release 1.1's RTL and layout, repaired for the
-# grade's clocks with settings and constraints that only its run reads
 GRADE_RUN := $(DESIGN)_8800
 GRADE_RESULTS := build/$(GRADE_RUN)
-# The derivative 2:1 is release 1.1's RTL laid out afresh in an outline twice
+# The derivative 2:1 is the same RTL laid out afresh in an outline twice
 # as long as it is tall, with layout settings that only its run reads
 DERIVATIVE_RUN := $(DESIGN)_2to1
 DERIVATIVE_RESULTS := build/$(DERIVATIVE_RUN)
 MODES := func shift capture bist
-ifeq ($(RUN),$(ECO_RUN))
-SOURCES ?= $(ECO_SOURCES)
-ROUTED := 14_hold_eco
-FLOORPLAN := $(START)/2_floorplan
-export GRADE_SETTINGS :=
-export LAYOUT_SETTINGS :=
-else ifeq ($(RUN),$(GRADE_RUN))
-SOURCES ?= $(ECO_SOURCES)
+ifeq ($(RUN),$(GRADE_RUN))
+SOURCES ?= $(RTL_SOURCES)
 ROUTED := 16_hold_grade
 FLOORPLAN := $(START)/2_floorplan
 export GRADE_SETTINGS := flow/grade_8800.tcl
@@ -39,7 +28,7 @@ SDC_DIR := constraints/8800
 GRADE_CONFIG := signoff/grade_8800.toml
 LIMITS_FILE := signoff/fujairah_its_8800.limits.toml
 else ifeq ($(RUN),$(DERIVATIVE_RUN))
-SOURCES ?= $(ECO_SOURCES)
+SOURCES ?= $(RTL_SOURCES)
 ROUTED := 11_hold_eco
 FLOORPLAN := $(RESULTS)/2_floorplan
 export GRADE_SETTINGS :=
@@ -158,6 +147,19 @@ $(RESULTS)/11_hold_eco.odb: $(RESULTS)/11_hold_eco.inputs
 	$(call restore,$(RESULTS),$(RESULTS)/10_route_detail.def,11_hold_eco)
 	$(call picture,11_hold_eco)
 
+# The hold repair on a forced case: the final layout with the margin raised
+# above its worst hold, so that the repair and its incremental routing run
+HOLD_FORCED_MARGIN ?= 8
+.PHONY: hold-eco-forced
+hold-eco-forced: $(RESULTS)/final.gds
+	rm -f $(RESULTS)/hold_forced*
+	RESULTS=$(RESULTS) HOLD_FROM=final HOLD_TO=hold_forced HOLD_MARGIN=$(HOLD_FORCED_MARGIN) \
+	  $(call layout,$(PLACE_THREADS),flow/hold_eco.tcl) > $(RESULTS)/hold_forced.log 2>&1 \
+	  || (tail -20 $(RESULTS)/hold_forced.log; exit 1)
+	@grep -E '^hold_eco:|^Design area' $(RESULTS)/hold_forced.log
+	@test -f $(RESULTS)/hold_forced_routed.def || { echo "hold-eco-forced: the repair did not run"; exit 1; }
+	$(call restore,$(RESULTS),$(RESULTS)/final.def,hold_forced)
+
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
@@ -233,20 +235,17 @@ check-clock-case: $(RESULTS)/8_cts.odb
 	  echo "check-clock-case: the late macro failed, as it must"
 
 # The whole sign-off of the current release, from a clean checkout to GDS,
-# then the project's own checks. Release 1.1 builds the release 1.0 layout,
-# patches it and signs off the patched layout; SIGNOFF_RUN=$(DESIGN) signs
-# off release 1.0 alone, and SIGNOFF_RUN=$(GRADE_RUN) the speed grade 8800,
-# which builds release 1.1 first.
-SIGNOFF_RUN ?= $(ECO_RUN)
+# then the project's own checks: the 8000 grade by default,
+# SIGNOFF_RUN=$(GRADE_RUN) the speed grade 8800, which builds the 8000 grade
+# first, and SIGNOFF_RUN=$(DERIVATIVE_RUN) the derivative.
+SIGNOFF_RUN ?= $(DESIGN)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_RUN).toml
 SIGNOFF_OUT ?= build/signoff-full
 # --record writes the run's figures to runs/signoff.csv; --release then compares a run with them
 SIGNOFF_ARGS ?=
 LAYOUT_CHECKS := clock-report-final clock-structure floorplan-final slvt-final scan-wire workload-power ir-modes reset-x \
-  scan-shift netlist-bist handoff $(if $(filter $(ECO_RUN),$(SIGNOFF_RUN)),check-start counter-saturate) \
-  $(if $(filter $(GRADE_RUN),$(SIGNOFF_RUN)),check-start check-release-1-1 counter-saturate pin-order-1-1) \
-  $(if $(filter $(DERIVATIVE_RUN),$(SIGNOFF_RUN)),counter-saturate)
-SHIPPED_RUNS := $(ECO_RUN) $(GRADE_RUN) $(DERIVATIVE_RUN)
+  scan-shift netlist-bist handoff counter-saturate $(if $(filter $(GRADE_RUN),$(SIGNOFF_RUN)),pin-order-8000)
+SHIPPED_RUNS := $(DESIGN) $(GRADE_RUN) $(DERIVATIVE_RUN)
 PROJECT_CHECKS := $(LAYOUT_CHECKS) timing-summary $(if $(filter $(SHIPPED_RUNS),$(SIGNOFF_RUN)),ir-signoff)
 
 # Run one project check into its log and note the result: $(call project_check,CHECK)
@@ -261,9 +260,8 @@ endef
 # them with the kit. The checks of the layout run beside it, and the timing
 # summary and the IR comparison read its reports after it.
 signoff:
-	rm -rf $(START) $(ECO_RESULTS) $(GRADE_RESULTS) $(DERIVATIVE_RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
+	rm -rf $(START) $(GRADE_RESULTS) $(DERIVATIVE_RESULTS) $(SIM_WORK) $(SIGNOFF_OUT).checks $(SIGNOFF_OUT)-checks
 	$(MAKE) RUN=$(SIGNOFF_RUN) final $(if $(filter $(GRADE_RUN),$(SIGNOFF_RUN)),$(GRADE_RESULTS)/design.json,synth) \
-	  $(if $(filter $(ECO_RUN),$(SIGNOFF_RUN)),$(ECO_RESULTS)/design.json) \
 	  $(if $(filter $(DERIVATIVE_RUN),$(SIGNOFF_RUN)),$(DERIVATIVE_RESULTS)/design.json $(DERIVATIVE_RESULTS)/ir_sources_signoff.toml)
 	$(if $(filter $(SHIPPED_RUNS),$(SIGNOFF_RUN)),$(MAKE) RUN=$(SIGNOFF_RUN) handoff-views)
 	@mkdir -p $(SIGNOFF_OUT)-checks; \
@@ -338,7 +336,7 @@ FORCE:
 # Simulation checks: reset from X, scan shift, and memory BIST on the netlist
 SIM_WORK := build/simchecks
 SIMULATOR = $(call simulate,{files},{top},{seed})
-STITCHED_NETLIST := $(if $(filter $(ECO_RUN) $(GRADE_RUN) $(DERIVATIVE_RUN),$(RUN)),$(RESULTS)/final.v,$(RESULTS)/6_scan_stitch.v)
+STITCHED_NETLIST := $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(RESULTS)/6_scan_stitch.v)
 SIM_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(RESULTS)/7_place_detail.v)
 
 .PHONY: reset-x scan-shift netlist-bist doorbell-once ports-in-reset check-sims-fail workload-power check-power-fail
@@ -418,4 +416,5 @@ picture:
 	@echo "picture: doc/layout.png from $(LAST_DEF)"
 
 # Clock structure, timing summary, power and IR drop of every mode, and the hand-off views
-include flow/clock.mk flow/power.mk flow/handoff.mk flow/eco.mk flow/grade.mk flow/derivative.mk
+include flow/clock.mk flow/power.mk flow/handoff.mk flow/counters.mk flow/grade.mk flow/derivative.mk
+-include tests/directed.mk

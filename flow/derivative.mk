@@ -1,4 +1,4 @@
-# Derivative 2:1: release 1.1's RTL laid out afresh in an outline twice as long as it is tall
+# Derivative 2:1: the RTL laid out afresh in an outline twice as long as it is tall
 
 .PHONY: derivative
 
@@ -7,8 +7,8 @@ derivative:
 	$(MAKE) --no-print-directory RUN=$(DERIVATIVE_RUN) final synth $(DERIVATIVE_RESULTS)/design.json \
 	  $(DERIVATIVE_RESULTS)/ir_sources_signoff.toml
 
-# Release 1.1's RTL with the derivative's layout settings
-$(DERIVATIVE_RESULTS)/design.json: $(ECO_RESULTS)/design.json
+# The design description with the derivative's layout settings
+$(DERIVATIVE_RESULTS)/design.json: design.json
 	@mkdir -p $(@D)
 	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  design["flow"]["config"] = "flow/derivative_2to1.tcl"; \

@@ -17,7 +17,7 @@ HANDOFF_VIEWS := $(HANDOFF)/fujairah_its.gds $(HANDOFF)/fujairah_its.lef $(HANDO
   $(HANDOFF)/pins_root_complex.csv $(HANDOFF)/pins_mesh_stop.csv
 # The kit committed for each shipping grade holds the views that read as text,
 # and the MD5s of those too large for the repository
-KIT_DIR := $(if $(filter $(ECO_RUN),$(RUN)),kit/grade_8000,$(if $(filter $(GRADE_RUN),$(RUN)),kit/grade_8800,$(if \
+KIT_DIR := $(if $(filter $(DESIGN),$(RUN)),kit/grade_8000,$(if $(filter $(GRADE_RUN),$(RUN)),kit/grade_8800,$(if \
   $(filter $(DERIVATIVE_RUN),$(RUN)),kit/derivative_2to1)))
 KIT_TEXT := $(HANDOFF)/fujairah_its.lef $(HANDOFF)/fujairah_its.stil $(HANDOFF)/fujairah_its_tap.json \
   $(HANDOFF)/pins_root_complex.csv $(HANDOFF)/pins_mesh_stop.csv
@@ -227,7 +227,7 @@ check-handoff-fail: handoff-views $(HANDOFF_WORK)/block_top.v
 # The committed kit of each shipping grade, read without a build
 .PHONY: check-kit check-kit-fail
 check-kit:
-	$(PYTHON) flow/kit_check.py --kit kit/grade_8000 --run $(ECO_RUN)
+	$(PYTHON) flow/kit_check.py --kit kit/grade_8000 --run $(DESIGN)
 	$(PYTHON) flow/kit_check.py --kit kit/grade_8800 --run $(GRADE_RUN)
 	$(PYTHON) flow/kit_check.py --kit kit/derivative_2to1 --run $(DERIVATIVE_RUN)
 
@@ -236,4 +236,4 @@ check-kit-fail:
 	rm -rf build/kit_bad && mkdir -p build && cp -r kit/grade_8000 build/kit_bad
 	rm build/kit_bad/lib/fujairah_its_shift_ff.lib
 	sed -i 1d build/kit_bad/sdc/fujairah_its_func_ss.sdc
-	$(call must_fail,$(PYTHON) flow/kit_check.py --kit build/kit_bad --run $(ECO_RUN),^kit_check: FAIL .*: 2 problems,a kit without a model and with a constraint file cut)
+	$(call must_fail,$(PYTHON) flow/kit_check.py --kit build/kit_bad --run $(DESIGN),^kit_check: FAIL .*: 2 problems,a kit without a model and with a constraint file cut)

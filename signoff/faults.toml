@@ -1,20 +1,17 @@
-# Planted faults of release 1.1's RTL, which both speed grades run. Each
-# patch is applied to rtl/, and its build copies the RTL again into the
-# release 1.1 source with the patches of eco/.
+# Planted faults of the RTL, which both speed grades and the derivative run.
+# Each patch is applied to rtl/, which the bench and the checks read.
 
 # Specification, "Invalidation and memory order": the matching slots are
 # killed in the cycle that the command unit drives the key
 [[fault]]
 name = "slot_kill_late"
 patch = "tests/faults/slot_kill_late.patch"
-build = "make RUN=fujairah_its_eco build/fujairah_its_eco/source/its_slots.sv"
 fails = "bench:run/test=invalidate"
 
 # Specification, "Invalidation and memory order": the key reaches every slot
 [[fault]]
 name = "slot_kill_missing"
 patch = "tests/faults/slot_kill_missing.patch"
-build = "make RUN=fujairah_its_eco build/fujairah_its_eco/source/its_slots.sv"
 fails = "bench:run/test=invalidate"
 
 # Design review, DR-09 and R2-3: one doorbell in each non-resident period.
@@ -23,15 +20,13 @@ fails = "bench:run/test=invalidate"
 [[fault]]
 name = "doorbell_twice"
 patch = "tests/faults/doorbell_twice.patch"
-build = "make RUN=fujairah_its_eco build/fujairah_its_eco/source/its_command.sv"
-command = "make RUN=fujairah_its_eco doorbell-once"
+command = "make doorbell-once"
 says = "DOORBELL FAIL second request in the period"
 
 # Design review, DR-02 and C-1: an S4 entry forwards only while credit_avail is high
 [[fault]]
 name = "forward_without_credit"
 patch = "tests/faults/forward_without_credit.patch"
-build = "make RUN=fujairah_its_eco build/fujairah_its_eco/source/its_forward.sv"
 fails = "bench:run/test=residency"
 
 # Design review, DR-04 and R2-6: msi_ready is gated by the synchronized core
@@ -40,8 +35,7 @@ fails = "bench:run/test=residency"
 [[fault]]
 name = "msi_ready_in_reset"
 patch = "tests/faults/msi_ready_in_reset.patch"
-build = "make RUN=fujairah_its_eco build/fujairah_its_eco/source/its_ingress.sv"
-command = "make RUN=fujairah_its_eco ports-in-reset"
+command = "make ports-in-reset"
 says = "msi_ready is 1 while the core is in reset"
 
 # Design review, DR-04 and R2-6: the AXI ready outputs are gated by the
@@ -49,12 +43,10 @@ says = "msi_ready is 1 while the core is in reset"
 [[fault]]
 name = "axi_ready_in_reset"
 patch = "tests/faults/axi_ready_in_reset.patch"
-build = "make RUN=fujairah_its_eco build/fujairah_its_eco/source/its_axi_slave.sv"
 fails = "bench:run/test=reg_reset"
 
 # Specification, "Test": the status gives one fail bit for each macro
 [[fault]]
 name = "bist_fail_bit_lost"
 patch = "tests/faults/bist_fail_bit_lost.patch"
-build = "make RUN=fujairah_its_eco build/fujairah_its_eco/source/its_mbist.sv"
 fails = "bench:run/test=bist_fail,sram_fail=u_macro,sram_fail_bit=5"

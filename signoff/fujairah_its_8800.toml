@@ -1,18 +1,17 @@
 include = ["signoff/fujairah_its_8800.limits.toml", "signoff/fujairah_its.common.toml", "signoff/grade_8800.toml", "signoff/faults.toml", "signoff/faults_8800.toml"]
 
-# Speed grade 8800: release 1.1's function and abstract at 1.1 GHz. The RTL
-# is release 1.1's, and the layout is release 1.1's with its cells repaired
-# for the grade's clocks.
+# Speed grade 8800: the 8000 grade's function and abstract at 1.1 GHz. The
+# layout is the 8000 grade's with its cells repaired for the grade's clocks.
 design = "build/fujairah_its_8800/design.json"
 
 [files]
-synth = "build/fujairah_its_eco/1_synth.v"
+synth = "build/fujairah_its/1_synth.v"
 def = "build/fujairah_its_8800/final.def"
 gds = "build/fujairah_its_8800/final.gds"
 
-# Chip integration keeps release 1.1's outline, pins and pin order
+# Chip integration keeps the 8000 grade's outline, pins and pin order
 [frozen]
-start = "build/fujairah_its_eco/final.def"
+start = "build/fujairah_its/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # The hand-off kit: each committed view equals the one this build writes
