@@ -188,7 +188,7 @@ module its_command
   always_comb begin
     unique case (entry_op)
       OP_RESIDENT: check_expected = entry_valid & ~entry_resident & ~entry_awaited;
-      OP_DESCHEDULED: check_expected = entry_valid & entry_resident & (table_redist == entry_redist);
+      OP_DESCHEDULED: check_expected = entry_valid & entry_resident;
       OP_TABLE_WRITTEN: check_expected = entry_valid & ~entry_resident & entry_awaited;
       default: check_expected = entry_valid & ~entry_resident & ~entry_rung;
     endcase

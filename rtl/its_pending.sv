@@ -282,6 +282,7 @@ module its_pending
   logic [LINE_W-1:0]      fetch_line;
   logic [1:0]             fetch_sent;
   logic [1:0]             fetch_wait;
+  logic                   fetch_failed;
   logic [1:0]             beat_full;
   logic [1:0][ROW_W-1:0]  beat_data;
   logic [LINES-1:0]       ready_live;
@@ -452,7 +453,7 @@ module its_pending
         end
         ST_FETCH: begin
           if (fetch_end && fetch_line == LINE_W'(i)) begin
-            state_next[i] = ST_DIRTY;
+            state_next[i] = fetch_failed ? ST_READY : ST_DIRTY;
           end
         end
         ST_CLEAN: begin
@@ -564,12 +565,14 @@ module its_pending
       fetch_active <= 1'b0;
       fetch_sent <= 2'b00;
       fetch_wait <= 2'b00;
+      fetch_failed <= 1'b0;
       beat_full <= 2'b00;
     end else begin
       if (fetch_start) begin
         fetch_active <= 1'b1;
         fetch_sent <= 2'b00;
         fetch_wait <= 2'b11;
+        fetch_failed <= 1'b0;
       end else begin
         if (fetch_end) begin
           fetch_active <= 1'b0;
@@ -579,6 +582,9 @@ module its_pending
         end
         if (rsp_fetch) begin
           fetch_wait[rsp_beat] <= 1'b0;
+        end
+        if (rsp_fetch && rsp_error_q) begin
+          fetch_failed <= 1'b1;
         end
       end
       if (rsp_fetch && !rsp_error_q) begin
@@ -597,7 +603,8 @@ module its_pending
   end
 
   // Keep fetched beats until they are merged. A failed read merges nothing,
-  // so the line keeps only its own bits.
+  // and its line goes back to be fetched again, since writing it back would
+  // clear the table bits that were not read.
   always_ff @(posedge clk) begin
     if (beat_load) begin
       beat_data[pmem_rsp_id[0]] <= pmem_rsp_data;

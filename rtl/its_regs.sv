@@ -44,10 +44,10 @@ module its_regs
 
   localparam logic [31:0] BLOCK_ID = 32'h4954_5301;
 
-  // flag the core reset to the register port
-  always_ff @(posedge clk) begin
-    core_in_reset <= ~rst_n;
-  end
+  // Flag the core reset to the register port straight from the synchronized
+  // reset, which is already a flop, so that the AXI readies close at the
+  // first reg_clk edge after the core enters reset.
+  assign core_in_reset = ~rst_n;
 
   // Sample the handshake without synchronizers. reg_clk is core_clk divided
   // by two and rises with it, and these paths are timed like any other. The

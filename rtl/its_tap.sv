@@ -88,7 +88,9 @@ module its_tap #(
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Load the instruction and the start bit on the falling edge of TCK, as
+  // IEEE 1149.1 requires of the parallel outputs.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= INSTR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -147,7 +149,7 @@ module its_tap #(
   end
 
   // update the start bit, and clear it in Test-Logic-Reset
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
