@@ -417,4 +417,4 @@ picture:
 
 # Clock structure, timing summary, power and IR drop of every mode, and the hand-off views
 include flow/clock.mk flow/power.mk flow/handoff.mk flow/counters.mk flow/grade.mk flow/derivative.mk
--include tests/directed.mk
+include tests/directed.mk

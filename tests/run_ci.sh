@@ -33,16 +33,16 @@ verdict() {
   [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
-# Release 1.1 is the frozen RTL with the patches of eco/; the flow checks run
-# on the frozen RTL, whose layout the release patches. The speed grade 8800
-# runs the same RTL, and its bench runs at the grade's period.
+# The 8000 grade lays out the RTL in the strip. The speed grade 8800 runs the
+# same RTL, and its bench runs at the grade's period.
 mkdir -p build
-step patched-rtl make build/fujairah_its_eco/design.json
-step lock-design-bench-coverage-mutants-1.1 verdict signoff/fujairah_its_eco.toml build/ci_function.log \
+step lock-design-bench-coverage-mutants verdict signoff/fujairah_its.toml build/ci_function.log \
   --only lock,design,bench,coverage,mutants --out build/signoff-ci
-step counter-saturation-rtl-1.1 make counter-saturate-rtl
-step doorbell-rule-1.1 make RUN=fujairah_its_eco doorbell-once
-step ports-in-reset-1.1 make RUN=fujairah_its_eco ports-in-reset
+step counter-saturation-rtl make counter-saturate-rtl
+step doorbell-rule make doorbell-once
+step ports-in-reset make ports-in-reset
+step directed-port-rules make directed-tests
+step directed-port-rules-on-bad-inputs make check-port-faults-fail
 step grade-8800-design make build/fujairah_its_8800/design.json
 step lock-design-bench-grade-8800 verdict signoff/fujairah_its_8800.toml build/ci_function_8800.log \
   --only lock,design,bench --out build/signoff-ci-8800
@@ -52,7 +52,7 @@ step equivalence make equivalence
 step early-signoff verdict signoff/fujairah_its.toml build/ci_early.log --early "$results/6_scan_stitch.def" \
   --out build/signoff-early
 
-# The derivative 2:1 lays out release 1.1's RTL afresh in its own outline
+# The derivative 2:1 lays out the same RTL afresh in its own outline
 step derivative-design make RUN=fujairah_its_2to1 build/fujairah_its_2to1/design.json
 step lock-design-derivative verdict signoff/fujairah_its_2to1.toml build/ci_function_2to1.log \
   --only lock,design --out build/signoff-ci-2to1
