@@ -70,7 +70,9 @@ access already passed to the core completes after the core reset ends.
        ``fwd_active`` are low. After release the first four stay low until
        ``mrsp_idle`` has been seen high; responses that arrive before that are
        accepted and dropped. ``fwd_active`` rises one cycle after release, with
-       no credits. AXI transfers are not accepted while the core is in reset.
+       no credits. The AXI readies close at the first ``reg_clk`` edge after
+       the core enters reset, and no AXI transfer is accepted after that
+       edge until the core leaves reset.
        A residency update in progress is lost with no acknowledgement, and the
        vPE entry may hold some of its writes.
    * - ``reg_rst_n``
@@ -414,7 +416,12 @@ write returns ``mrsp_error`` ends there, with no acknowledgement, doorbell or
 protocol error, and the entry may hold the write. Software must then bring the
 entry and the redistributor back into agreement, as after a core reset. Until
 then the vPE's held masks wait, and so does a BIST drain. A pending-line
-write-back that fails loses its bits.
+fetch that returns ``mrsp_error`` is counted in ``MEM_ERRORS``, merges nothing
+and is fetched again, so the table bits that it could not read are never
+written over. Its masks are kept, and a resident flush or a BIST drain waits
+until the fetch succeeds. A word that never reads back without error holds
+them until a core reset, which loses the masks. A pending-line write-back that
+fails loses its bits.
 
 Register port
 -------------

@@ -151,7 +151,9 @@ address and the state (mask awaiting the table, mask to fetch, fetching,
 clean, dirty, writing back). ``pend_ready`` is a flip-flop. A set is a
 read-modify-write of one row. A line is allocated with a mask and fetched as
 two 256-bit reads with ids ``2 * line`` and ``2 * line + 1``, and each beat is
-merged (fetched data OR mask) into its row. ``pend_awaited`` lines are not
+merged (fetched data OR mask) into its row. A fetch with a failed beat
+returns its line to the fetch state, so that it is read again before it can
+become dirty. ``pend_awaited`` lines are not
 fetched until ``table_written_valid`` names their vPE. A line is written back
 when it is evicted, flushed or drained. A clean line is evicted before a dirty
 one; a line waiting for its table is never evicted, and ``pend_ready`` stays

@@ -47,4 +47,7 @@ check-port-faults-fail:
 	$(PYTHON) tests/tap_update_edge.py --simulator '$(SIMULATOR)' --work $(SIM_WORK)/bad_tap_update_edge \
 	  --period-ns $(CORE_PERIOD_NS) --rtl-patch tests/cases/tap_update_edge_fault.patch \
 	  --must-fail 'msi_ready closed [0-9]+ core edges after the fall of TCK in Update-DR'
+	$(PYTHON) tests/tap_update_edge.py --simulator '$(SIMULATOR)' --work $(SIM_WORK)/bad_tap_instruction_edge \
+	  --period-ns $(CORE_PERIOD_NS) --rtl-patch tests/cases/tap_instruction_edge_fault.patch \
+	  --must-fail 'instruction became [01]+ at [0-9]+, not at a fall of TCK'
 	@echo "check-port-faults-fail: every check failed on its fault"

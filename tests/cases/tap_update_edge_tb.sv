@@ -374,6 +374,36 @@ module tap_update_edge_tb;
       fail($sformatf("%s: IDCODE read %08h, expected %08h", what, captured, IDCODE_VALUE));
   endtask
 
+  // The instruction reaches no port before Capture-DR, so its load edge is
+  // watched inside the TAP: each parallel output may change only at a fall of
+  // TCK, in its Update state or in Test-Logic-Reset.
+  realtime tck_fall_time = -1.0;
+
+  always @(negedge tap_tck) tck_fall_time = $realtime;
+
+  always @(dut.u_tap.instruction) begin
+    if (tap_trst_n === 1'b1 && $realtime > 0) begin
+      if ($realtime != tck_fall_time)
+        fail($sformatf("instruction became %b at %0t, not at a fall of TCK, in %s", dut.u_tap.instruction, $realtime, state.name()));
+      else if (state != UPDATE_IR && state != RESET)
+        fail($sformatf("instruction became %b at a fall of TCK in %s", dut.u_tap.instruction, state.name()));
+    end
+  end
+
+  always @(dut.u_tap.bist_start) begin
+    if (tap_trst_n === 1'b1 && $realtime > 0) begin
+      if ($realtime != tck_fall_time)
+        fail($sformatf("start bit became %b at %0t, not at a fall of TCK, in %s", dut.u_tap.bist_start, $realtime, state.name()));
+      else if (state != UPDATE_DR && state != RESET)
+        fail($sformatf("start bit became %b at a fall of TCK in %s", dut.u_tap.bist_start, state.name()));
+    end
+  end
+
+  // count the instruction loads seen
+  int instruction_loads = 0;
+
+  always @(dut.u_tap.instruction) if (tap_trst_n === 1'b1 && $realtime > 0) instruction_loads++;
+
   // watchdog
   initial begin
     #(60000 * period_ns + 1000 * 40.0);
@@ -406,6 +436,8 @@ module tap_update_edge_tb;
     tck_period_ns = 20.0;
     start_bist("start through Pause-DR", 12);
 
+    if (instruction_loads == 0) fail("no instruction load was seen inside the TAP");
+    $display("[%0d] %0d instruction loads seen inside the TAP", core_edge, instruction_loads);
     failures += registers.failures;
     if (failures == 0) $display("TAP UPDATE PASS");
     else $display("TAP UPDATE FAIL %0d checks failed", failures);
