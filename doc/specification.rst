@@ -47,8 +47,8 @@ of vPE state, and it turns each change into an invalidation key that reaches
 every cache, pipeline stage and slot and the pending buffer in the same cycle.
 
 The configuration registers and event counters sit behind an AXI4-Lite port on
-``reg_clk``, at half the core clock. The three traffic counters wrap, and from
-release 1.1 the five error and drop counters stop at the top of their range. A TAP on ``tap_tck`` starts memory BIST on
+``reg_clk``, at half the core clock. The three traffic counters wrap, and the
+five error and drop counters stop at the top of their range. A TAP on ``tap_tck`` starts memory BIST on
 all eleven macros and reads its result.
 
 Units
@@ -762,11 +762,8 @@ in all, which at 53% needs a core of 30,392 um2. On the same grid that is
      - 32,293.4
 
 After the freeze, an RTL change needs a reason from a report, a review or a
-failing test, and keeps this outline. Once a release is signed off, the frozen
-RTL and scripts stay as they are, so that the build can rebuild the released
-layout. A later change is a patch in ``eco/`` that the build applies to a copy
-of the RTL, and a script that applies the same change to the released layout
-(see `Release 1.1`_). The changes since the freeze are these:
+failing test, and keeps this outline. The RTL in ``rtl/`` is the release's,
+and every layout is built from it. The changes since the freeze are these:
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -776,10 +773,28 @@ of the RTL, and a script that applies the same change to the released layout
      - Reason
    * - 1.1
      - ``RANGE_DROPS``, ``UNMAPPED``, ``MEM_ERRORS``, ``PROTOCOL_ERRORS`` and
-       ``CMD_ERRORS`` stop at 0xFFFF_FFFF (``eco/its_regs.patch``, in
-       ``its_regs`` alone)
+       ``CMD_ERRORS`` stop at 0xFFFF_FFFF (in ``its_regs`` alone)
      - A change request from software, which reads these counters as error
        indicators: a count that wraps past 2^32 can read as few or no errors
+   * - 1.5
+     - A descheduled update is applied whatever redistributor it names
+       (``its_command``)
+     - The rule of the residency link, which does not compare the update's
+       redistributor with the entry (``deschedule-ack``)
+   * - 1.5
+     - The AXI readies see the core reset from the synchronized reset itself,
+       one core cycle sooner (``its_regs``)
+     - An AXI transfer was taken with the core in reset when the reset took
+       effect between two ``reg_clk`` edges (``axi-core-reset``)
+   * - 1.5
+     - A pending line whose fetch failed is fetched again (``its_pending``)
+     - The line was written back with its own bits alone, over the bits that
+       the redistributor had written (``fetch-error-kept``)
+   * - 1.5
+     - The instruction and the BIST start bit load at the falling edge of
+       ``tap_tck`` in Update-IR and Update-DR (``its_tap``)
+     - IEEE 1149.1, which latches a register's parallel output on that edge
+       (``tap-update-edge``)
 
 Channels
 ~~~~~~~~
@@ -1080,77 +1095,12 @@ layout, the release run measured 3,308 hold buffers and 68,049 placed cells
 (*Runs*, "Closing pass and release 1.0"), so the planned size of the block is
 about 68,000 placed cells. No logic is added or removed to reach a size.
 
-Release 1.1
------------
-
-Release 1.1 makes the five error and drop counters stop at 0xFFFF_FFFF. It is
-applied to the routed layout of release 1.0 as an ECO, so that every placed
-cell, pin, the pin order, the outline and the clock trees stay as they were.
-The build rebuilds release 1.0 from the frozen RTL and scripts, and checks
-that its final DEF is byte for byte the one signed off (``make start``). It
-then synthesizes the patched RTL, which the equivalence of the patch is proved
-against, and patches the layout (``make eco``).
-
-The patch is the smallest netlist change that gives the RTL's behaviour. Each
-of the five counters keeps its adder and gets an OR gate on the D pin of each
-of its 32 flip-flops, which forces a one when the count overflows and neither
-the core reset nor a clearing write holds it at zero. A count overflows when
-its bits 31 to 2 are all set and bits 1 and 0 plus the events of the cycle
-reach four. The clearing write is decoded again from the register-port
-flip-flops, and the reset is taken from the net of the core reset's buffer
-tree nearest the counters. Every object is found by name or by tracing from a
-named register, and the script fails if one is missing.
-
-.. list-table:: Patch cells
-   :header-rows: 1
-
-   * - Cells
-     - For each counter
-     - Placed
-   * - 32 OR2
-     - force each bit to one
-     - beside the bit's flip-flop
-   * - 6 OR5, 2 NOR3
-     - bits 31 to 2 all set
-     - at the counter's centre
-   * - NAND3, MAJ, NOR3 and an inverter
-     - one, two or three events in the cycle
-     - beside the event registers, whose outputs are weak and lie up to
-       110 um from the counter
-   * - 2 inverters, AO21, AO22, AND3
-     - bits 1 and 0 plus the events reach four, and the overflow
-     - at the counter's centre
-   * - AND4, NOR2, AND2, 2 buffers
-     - the clear, the hold and the set, and its fanout to 32 gates
-     - at the counter's centre and its two halves
-   * - 7 shared cells
-     - a counter write at word addresses 0x008 to 0x00F
-     - beside the register-port flip-flops
-
-The fill is taken out, the 277 new cells are placed at their targets, and only
-they are legalized, with every other cell locked. Only the nets that the patch
-touches lose their wires, and the router's incremental global route and the
-detailed router route them again. The router takes up the wires of port nets
-where it works, and cannot route them again at the pins. Their wires run past
-the die's edge into the pins, which is the likely cause. The untouched port
-nets are therefore held as special nets while it routes. Any untouched net that it still leaves open or
-too close to a neighbour gets its wires back from the start DEF, and the result
-is read back and checked by the router. The hold repair on the routed layout
-(``11_hold_eco``) uses the same routing.
-
-The OR gates add about 23 ps to every counter path, and the patch loads the
-counters' and event registers' outputs. The worst path of release 1.0
-(``u_regs.pulse_command[5]`` to ``u_regs.counter[5][31]``) then missed setup at
-SS. The logic cells of every setup path at SS with less than 15 ps of slack are
-therefore swapped to SLVT in place. The flavours share footprints and pins, so
-no cell moves and no wire changes. The hold repair then runs as on release 1.0.
-
 Speed grade 8800
 ----------------
 
-The speed grade 8800 is release 1.1 for the chip's DDR5-8800 part, whose
+The speed grade 8800 is the slice for the chip's DDR5-8800 part, whose
 memory controller and mesh run at 1.1 GHz. Its function, outline, pins, pin
-order and bump map are release 1.1's, and release 1.1 stays the grade for
+order and bump map are those of the 8000 grade, which stays the grade for
 1.0 GHz. The grade's clocks are:
 
 .. list-table:: Clocks of the speed grade 8800
@@ -1172,50 +1122,49 @@ order and bump map are release 1.1's, and release 1.1 stays the grade for
 The limit is 909 ps. The testbench steps in whole picoseconds, so 908 ps is
 used, whose half period is a whole number, and the timed and the simulated
 period are the same. Uncertainty, derates, port budgets, skew and the other
-targets are release 1.1's. The neighbours' budgets do not scale with the
+targets are the 8000 grade's. The neighbours' budgets do not scale with the
 period, so the block's own share of each port path takes the whole cut in the
 period (91 ps to the limit, 92 ps at 908 ps). The bounds of the two TAP
 crossings follow the core period. The macro power per access each cycle
 scales with the access rate (3.3 mW per 256x64, 2.2 mW per 128x64 and 4.95 mW
 for the 64x256).
 
-The RTL is release 1.1's, and no patch is applied for the grade. The layout
-is release 1.1's, repaired on its routed database (``make grade``). The
-grade's periods are set in ``constraints/8800/period.sdc``, its modes in
-``constraints/8800/`` and its repair settings in ``flow/grade_8800.tcl``, which
-only the grade's run reads. Its build first rebuilds releases 1.0 and 1.1 and
-holds their final DEFs to their release runs' MD5s.
+The RTL is the 8000 grade's. The layout is the 8000 grade's, repaired on its
+routed database (``make grade``). The grade's periods are set in
+``constraints/8800/period.sdc``, its modes in ``constraints/8800/`` and its
+repair settings in ``flow/grade_8800.tcl``, which only the grade's run reads.
+Its build first builds the 8000 grade's layout.
 
-The repair keeps release 1.1's placement, clock trees and wires wherever it
+The repair keeps the 8000 grade's placement, clock trees and wires wherever it
 does not have to change them. The logic cells of each setup path at SS that is
 short of 10 ps are moved one step up the threshold-voltage ladder in place
 (RVT to LVT, LVT to SLVT), round after round. The flavours share footprints
 and pins, so no wire changes. What that leaves short of 5 ps is sized and
 buffered on its own paths with SLVT allowed, and only the nets that the repair
 touched are routed again. Legalization may move a sized cell. Hold is then
-repaired as on release 1.1.
+repaired as on the 8000 grade.
 
 Derivative 2:1
 --------------
 
 The derivative 2:1 is the slice for a chip that gives it a space twice as long
 as it is tall, between the root complex on its north edge and the mesh stop on
-its south edge. Its function is release 1.1's (the RTL with the saturating
-counters, ``SLOT_COUNT`` 24). Its clocks, modes, port names and edges, port
+its south edge. Its function is the 8000 grade's (the same RTL,
+``SLOT_COUNT`` 24). Its clocks, modes, port names and edges, port
 budgets and targets are those of the 8000 grade (`Clocks`_, `Modes`_ and
 `Timing`_), so ``core_clk`` runs at 1.0 ns and ``reg_clk`` at 2.0 ns, both at
 5 ns in shift, and ``tap_tck`` at 20 ns. Nothing is taken from the strip's
-layout. Release 1.1's RTL is synthesized afresh with the block's own synthesis
+layout. The RTL is synthesized afresh with the block's own synthesis
 settings and laid out in a new outline, with its own floorplan, pins, pin
 order, bump map, power grid, clock trees, scan chains and routing.
 
 The sign-off configuration is ``fujairah_its_2to1``. Its locked limits of the
-same name are release 1.1's, except that two goals take the place of the
+same name are the 8000 grade's, except that two goals take the place of the
 frozen die area, a core aspect of 1.96 to 2.04 and a core area of 30,100 to
 30,800 um2. The layout settings of the derivative are
 in ``flow/derivative_2to1.tcl``, which follows ``flow/settings.tcl`` and is
-read only by the derivative's run, so that releases 1.0 and 1.1 and the speed
-grade rebuild to their final DEFs unchanged. You build its stages like any
+read only by the derivative's run, so that the strip's two grades are built
+without them. You build its stages like any
 other run's, with ``RUN=fujairah_its_2to1`` (``make RUN=fujairah_its_2to1
 place``, for example). The figures below come from the derivative's first
 layout run, at commit 05f18d1, up to the placed stage, except where they are
