@@ -3,10 +3,12 @@
 .PHONY: counter-saturate counter-saturate-rtl check-counter-saturate-fail
 
 # Saturation of the error and drop counters, on the RTL that synthesis read,
-# its netlist and the netlist of the run's final layout
+# its netlist and the netlist of the run's final layout. The speed grade's
+# synthesis is the 8000 grade's.
+COUNTER_RESULTS := $(if $(filter $(GRADE_RUN),$(RUN)),$(START),$(RESULTS))
 counter-saturate:
-	$(PYTHON) tests/counter_saturate.py --simulator '$(SIMULATOR)' --rtl $(RESULTS)/rtl --work $(SIM_WORK)/counter_saturate_rtl
-	$(PYTHON) tests/counter_saturate.py --simulator '$(SIMULATOR)' --netlist $(RESULTS)/1_synth.v \
+	$(PYTHON) tests/counter_saturate.py --simulator '$(SIMULATOR)' --rtl $(COUNTER_RESULTS)/rtl --work $(SIM_WORK)/counter_saturate_rtl
+	$(PYTHON) tests/counter_saturate.py --simulator '$(SIMULATOR)' --netlist $(COUNTER_RESULTS)/1_synth.v \
 	  --work $(SIM_WORK)/counter_saturate_synth
 	$(PYTHON) tests/counter_saturate.py --simulator '$(SIMULATOR)' --netlist $(RESULTS)/final.v \
 	  --work $(SIM_WORK)/counter_saturate_final
