@@ -40,6 +40,8 @@ ROUTED := 11_hold_eco
 FLOORPLAN := $(RESULTS)/2_floorplan
 export GRADE_SETTINGS :=
 export LAYOUT_SETTINGS :=
+# The models of func and bist are equal on the 8000 grade's layout
+HANDOFF_SHARED := func,bist
 endif
 # The mode constraints of the run. The layout scripts read the grade's
 # settings from GRADE_SETTINGS, which the release builds clear for their own sub-makes.

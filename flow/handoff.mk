@@ -4,9 +4,9 @@ HANDOFF := $(RESULTS)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := ss ff
 # Every mode has a model of its own: model_modes.py checks that modes meant to
-# share one (a comma-separated list in HANDOFF_SHARED) have equal port timing.
-# On the closing layout func and bist differ at cmd_valid.
-HANDOFF_SHARED :=
+# share one (a comma-separated list in HANDOFF_SHARED, set by each run) have
+# equal port timing, and that no other two have.
+HANDOFF_SHARED ?=
 HANDOFF_MODELS := func capture shift bist
 # Model against flat timing at SS in func, in ps (*Fujairah-ITS integration notes*, "Hand-off views")
 HANDOFF_TOLERANCE := 1.0
