@@ -85,7 +85,8 @@ The scoreboard applies three rules:
 - A pending bit found at a resident acknowledgement must come from an MSI that
   could have pended it in that non-resident period, or be one of the
   redistributor's own bits. Every bit that the redistributor wrote must still
-  be set.
+  be set, except in a line whose fetch was answered with ``mrsp_error`` (see
+  `Limits`_).
 - At the end every MSI is forwarded, pended or dropped, and the counters read
   over AXI must agree. ``FORWARDED``, ``DOORBELLS``, ``RANGE_DROPS``,
   ``MEM_ERRORS``, ``PROTOCOL_ERRORS`` and ``CMD_ERRORS`` must match exactly,
@@ -123,8 +124,9 @@ Checks
        leaves reset
      - ``its_tb``
    * - AXI ready outputs and responses low while the register port is in
-       reset, no AXI transfer while the core is in reset, no response without
-       a request, every response OKAY
+       reset, no AXI transfer in a core reset after its first four
+       ``core_clk`` cycles, no response without a request, every response
+       OKAY
      - ``its_tb``, ``its_axi_master``
    * - ``fwd_valid`` only with a credit in hand, at most 63 credits granted and
        unused, credits granted afresh when ``fwd_active`` rises
@@ -383,9 +385,10 @@ takes about two minutes and all twelve runs together 5 to 6 s.
 Results
 -------
 
-On the RTL of commit 99b461c (24 slots), as ``signoff run
-signoff/fujairah_its.toml --only bench`` ran them with ``+verilator+seed+1``
-and ``+period_ns=1``. The twelve runs took 5.6 s together.
+The results below are a record of the RTL of commit 99b461c (24 slots), which
+is older than release 1.1, and do not describe the release 1.5 RTL. The sign-off
+command ran them (``--only bench``) with ``+verilator+seed+1`` and
+``+period_ns=1``, and the twelve runs took 5.6 s together.
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +459,8 @@ address or alter completion tags were run on the bench of commit 08e8b44 only.
 Mutants
 ~~~~~~~
 
-``signoff run signoff/fujairah_its.toml --only mutants`` on the same RTL and
-bench:
+The sign-off command's mutant check (``--only mutants``) on the same RTL and
+bench gave:
 
 .. list-table::
    :header-rows: 1
@@ -596,8 +599,8 @@ their activity from the dump, or if a report cannot be read.
 ``make check-ir-modes-fail`` shows each of these failures, and the limit, on a
 bad input in ``tests/cases/``.
 
-In the closing run on the release layout (*Runs*, "Closing pass and release
-1.0"), ``make ir-modes`` gave:
+The figures below are a record of ``make ir-modes`` on the release 1.0 layout,
+in the closing run (*Runs*, "Closing pass and release 1.0"):
 
 .. list-table::
    :header-rows: 1
@@ -628,15 +631,15 @@ In the closing run on the release layout (*Runs*, "Closing pass and release
      - 0.61% (4.3 mV)
      - 0.69% (4.8 mV)
 
-Concurrent BIST draws 1.7 mW (3.6%) more than the all-hit run at TT, so it is
-the IR workload, although the all-hit run has the larger drop on VSS. The other
-four runs of concurrent access draw up to 49.31 mW with at most 0.89% of drop.
-Over the whole march BIST draws 43.7 mW. Every mode is under 2.4% at its own
-power, so the tester needs no slower shift clock or smaller capture for IR.
-The capture figure depends on the random load of the chains, of which one was
-simulated.
+On that layout concurrent BIST drew 1.7 mW (3.6%) more than the all-hit run at
+TT, so it is the IR workload, although the all-hit run had the larger drop on
+VSS. The other four runs of concurrent access drew up to 49.31 mW with at most
+0.89% of drop, and the whole march 43.7 mW. Every mode was under 2.4% at its
+own power, so the tester needed no slower shift clock or smaller capture for
+IR. The capture figure depends on the random load of the chains, of which one
+was simulated.
 
-The same run's upper bound for the all-hit workload is 1.48% on VDD and 2.03%
+The same run's upper bound for the all-hit workload was 1.48% on VDD and 2.03%
 on VSS at 83.3 mW. The sign-off command read 1.64% on its worse rail at
 80.6 mW for the BIST workload in the same run, and 1.54% and 1.65% at 83.9 mW
 for the all-hit workload on the layout of the third pass. The causes of the
@@ -652,8 +655,11 @@ then ``make ir-signoff`` on that folder:
 
 .. code-block:: sh
 
-   signoff run signoff/fujairah_its_eco.toml --only power,ir --out build/so_ir_8000
-   make ir-signoff RUN=fujairah_its_eco IR_SIGNOFF_REPORT=build/so_ir_8000
+   signoff run signoff/fujairah_its.toml --only power,ir --out build/so_ir_8000
+   make ir-signoff RUN=fujairah_its IR_SIGNOFF_REPORT=build/so_ir_8000
+
+For the speed grade, use ``signoff/fujairah_its_8800.toml`` and
+``RUN=fujairah_its_8800``.
 
 The target runs ``ir-modes`` in a mode of its own, ``signoff``, which sets the
 power as the sign-off command does:
@@ -680,15 +686,16 @@ so does a run whose workload, mode or corner is not that of ``[power]``.
 ``tests/cases/``. A difference over 5% is listed at the end of the report but
 does not fail the target.
 
-The figures below come from ``make ir-signoff`` (``THREADS=4``) at commit
-26b8845 and from the two ``signoff run`` commands with ``--only power,ir`` into
-``build/so_ir_8000`` and ``build/so_ir_8800``, all run on the layouts of one
-``make grade`` build. Sign-off percentages are taken of 0.7 V, as the check
-gives them. The two simulations place the window at different times. The own
-window is 192 cycles in both grades, and the sign-off window 192 ns and 175 ns,
-in whole ns.
+The figures below are a record of runs at commit 26b8845 on the release 1.1
+layout and on the speed grade 8800's release 1.2 layout, both from one build of
+the grade. They come from ``make ir-signoff`` (``THREADS=4``) and from the
+sign-off command with ``--only power,ir``, and they do not describe the release
+1.5 layouts. Sign-off percentages are taken of 0.7 V, as the check gives them.
+The two simulations place the window at different times. The own window was
+192 cycles in both grades, and the sign-off window 192 ns and 175 ns, in whole
+ns.
 
-.. list-table:: Release 1.1 (``RUN=fujairah_its_eco``, final DEF MD5 c59abcf3dd31c8baaaa3078d755a627f); windows 5209 to 5401 ns (own) and 5357 to 5549 ns (sign-off)
+.. list-table:: Release 1.1, 8000 grade (final DEF MD5 c59abcf3dd31c8baaaa3078d755a627f); windows 5209 to 5401 ns (own) and 5357 to 5549 ns (sign-off)
    :header-rows: 1
 
    * - Rail
@@ -717,7 +724,7 @@ in whole ns.
      - -8.8%
      - 80.40 / 80.63 mW
 
-.. list-table:: Speed grade 8800 (``RUN=fujairah_its_8800``, final DEF MD5 38fd51cce20273cadaff2f9db6c37788); windows 4780.6 to 4955.0 ns (own, 192 cycles of 908 ps) and 4991 to 5166 ns (sign-off)
+.. list-table:: Release 1.2, speed grade 8800 (final DEF MD5 38fd51cce20273cadaff2f9db6c37788); windows 4780.6 to 4955.0 ns (own, 192 cycles of 908 ps) and 4991 to 5166 ns (sign-off)
    :header-rows: 1
 
    * - Rail
@@ -746,8 +753,8 @@ in whole ns.
      - -8.7%
      - 88.30 / 88.55 mW
 
-The power agrees within 0.3%, and in both solvers the worst drop of each rail
-is at the same macro (``u_pending.u_buffer.u_macro`` on VDD,
+On both layouts the power agreed within 0.3%, and in both solvers the worst
+drop of each rail was at the same macro (``u_pending.u_buffer.u_macro`` on VDD,
 ``u_res_cache.u_way0.u_macro`` on VSS). The rest comes from three differences
 in how the rails are modelled. They were separated on the release 1.1 layout by
 diagnostic runs that gave the project's solver, and OpenROAD 26Q2, which the
@@ -807,21 +814,21 @@ The causes, in order of size:
   square on its M9 strap, the sign-off command as a 1.6 um square, the strap's
   width.
 
-The worst VDD drop is therefore 3.5% under the sign-off figure, where the
-resistance and the macro model nearly cancel, and the worst VSS drop is 23%
-over it. Both are left as they are, and both grades stay under the 2.4% limit
-on either solver. Each solver averages over the nodes of its own network, and
-the two divide the grid differently, so the averages are compared loosely. On
-the same inputs, resistances and feed points the project's solver averages 3%
-under OpenROAD (2.85 against 2.94 mV on VDD, 2.82 against 2.90 mV on VSS), and
-the rest of the average difference is the M8 and M9 resistance and the feed
-points.
+On those layouts the worst VDD drop was therefore 3.5% under the sign-off
+figure, where the resistance and the macro model nearly cancel, and the worst
+VSS drop 23% over it. Both models are left as they are. Both grades stayed
+under the 2.4% limit on either solver. Each solver averages over the nodes of
+its own network, and the two divide the grid differently, so the averages are
+compared loosely. On the same inputs, resistances and feed points the
+project's solver averaged 3% under OpenROAD (2.85 against 2.94 mV on VDD, 2.82
+against 2.90 mV on VSS), and the rest of the average difference is the M8 and
+M9 resistance and the feed points.
 
 Not checked:
 
-- The diagnostic runs were made on release 1.1 only. The speed grade shares
-  its grid, macros and feed points, and shows the same differences within
-  0.3 points, but its steps were not run.
+- The diagnostic runs were made on release 1.1 only. The speed grade's
+  release 1.2 layout shared its grid, macros and feed points, and showed the
+  same differences within 0.3 points, but its steps were not run.
 - The scripts of the diagnostic runs are not kept in the repository. They read
   the instance powers from the script that the sign-off command printed in its
   ``ir`` folder.
@@ -832,15 +839,17 @@ Not checked:
 Counter saturation
 ------------------
 
-From release 1.1 the five error and drop counters stop at 0xFFFF_FFFF (see
-*Fujairah-ITS interface*, "Register port"). The bench cannot show this: reaching
-the top takes 2^32 events, its twelve runs are all taken, and it reads nothing
-inside the design. The saturation test (``make counter-saturate``,
-``tests/counter_saturate.py`` with ``tests/cases/counter_saturate_tb.sv``)
-therefore deposits values into the counters. It runs on the release 1.1 RTL
-that synthesis read, on its synthesized netlist and on the netlist of the
-patched layout, and ``make signoff`` runs it beside the sign-off command. It is
-not part of the sign-off command's bench, gate-level runs or mutants.
+The five error and drop counters stop at 0xFFFF_FFFF (see *Fujairah-ITS
+interface*, "Register port"). The bench cannot show this, because reaching the
+top takes 2^32 events, its twelve runs are all taken, and it reads nothing
+inside the design. The saturation test (``tests/counter_saturate.py`` with
+``tests/cases/counter_saturate_tb.sv``) therefore deposits values into the
+counters. ``make counter-saturate`` runs it on the run's copy of the RTL that
+synthesis read (``build/RUN/rtl/``), on the run's synthesized netlist and on
+its final netlist, and ``make signoff`` runs it beside the sign-off command.
+``make counter-saturate-rtl`` runs it on ``rtl/`` alone, before synthesis, and
+CI runs that. The test is not part of the sign-off command's bench, gate-level
+runs or mutants.
 
 The test instantiates the design with its own clocks and AXI4-Lite master. To
 place a counter near the top, it forces the counter's register for one rising
@@ -859,25 +868,31 @@ through the register port. For each of the five counters it shows:
 
 ``FORWARDED``, ``PENDED`` and ``DOORBELLS`` wrap to the small value that the
 events give, from 0xFFFF_FFFD, 0xFFFF_FFFE and 0xFFFF_FFFF. At the end every
-counter reads 1, so no deposit reached another counter. On the release 1.0 RTL
-(``make check-counter-saturate-fail``) the test fails, as it must, with
-``MEM_ERRORS`` read as 0 after three events from 0xFFFF_FFFD.
+counter reads 1, so no deposit reached another counter.
+
+``make check-counter-saturate-fail`` applies ``tests/cases/counters_wrap.patch``
+to a copy of ``rtl/``, which makes every counter wrap, and runs the test on the
+copy. The target fails unless the test fails there with ``MEM_ERRORS`` read as
+0 after all three events from 0xFFFF_FFFD.
 
 The test does not cover an event in the cycle of a clearing write, or a reset
-while a counter is at the top. The equivalence of the patched netlist with the
-resynthesized RTL and with the RTL covers both, since the clear and the reset
-take precedence over saturation in the RTL.
+while a counter is at the top. In the RTL the clear and the reset take
+precedence over saturation, and the equivalence check carries the RTL's
+behaviour to the layout netlist.
 
 Speed grade 8800
 ----------------
 
-The speed grade runs release 1.1's RTL and the same locked testbench. The
+The speed grade runs the RTL in ``rtl/`` and the same locked testbench. The
 sign-off command runs every bench run at the grade's 908 ps, which it takes
-from the grade's design description, and the latency and throughput goals
-hold there (5 cycles, 1000 translations per 1,000 cycles). The project's
-simulation checks of the grade's final netlist run at the same period:
-``netlist-bist`` runs BIST at 908 ps, and ``workload-power`` and ``ir-modes``
-simulate their workloads at 908 ps and capture at 908 ps.
+from the grade's design description (``build/fujairah_its_8800/design.json``,
+written by ``make grade``). In the release 1.4 run of the grade, on release
+1.1's RTL, the latency and throughput goals held at 908 ps (5 cycles, 1000
+translations per 1,000 cycles). The project's simulation checks of the grade's
+final netlist run at the same period. ``netlist-bist`` runs BIST at 908 ps, and
+``workload-power`` and ``ir-modes`` simulate their workloads at 908 ps and
+capture at 908 ps. With ``RUN=fujairah_its_8800``, ``ports-in-reset``,
+``axi-core-reset`` and ``tap-update-edge`` also run ``core_clk`` at 908 ps.
 
 Each of these checks times ``core_clk`` at the design's port over the whole
 run and fails if any cycle differs from the period asked for by more than
@@ -896,21 +911,22 @@ Planted faults
 
 The sign-off command's ``faults`` check plants each fault of the project in a
 copy of the project and its build, and passes only if a check or a test that
-passes on the clean copy fails on the planted one. The faults that both speed
-grades share stand in ``signoff/faults.toml``. The netlist fault names each
-grade's own final netlist, so it stands in ``signoff/faults_8000.toml`` for
-release 1.1 and in ``signoff/faults_8800.toml`` for the speed grade 8800.
+passes on the clean copy fails on the planted one. The seven faults of the
+RTL, which both grades and the derivative 2:1 share, stand in
+``signoff/faults.toml``. The netlist fault names each layout's own final
+netlist, so it stands in ``signoff/faults_8000.toml`` for the 8000 grade, in
+``signoff/faults_8800.toml`` for the speed grade 8800 and in
+``signoff/faults_2to1.toml`` for the derivative.
 
-Each RTL fault is a patch in ``tests/faults/`` that is applied to ``rtl/``.
-Its build then copies the RTL again into ``build/fujairah_its_eco/source/``
-with the patches of ``eco/``, which both grades' design descriptions read. The
+Each RTL fault is a patch in ``tests/faults/`` that is applied to ``rtl/``,
+which the bench and the checks read directly, so no build step follows. The
 netlist fault is an edit in the form of the bad inputs of ``tests/cases/``,
 which ``tests/faults/edit_netlist.py`` applies to the copy's ``final.v`` in
 place. Run the faults of either grade on its built layout with:
 
 .. code-block:: sh
 
-   signoff run signoff/fujairah_its_eco.toml --only faults --out build/so_faults_eco
+   signoff run signoff/fujairah_its.toml --only faults --out build/so_faults_8000
    signoff run signoff/fujairah_its_8800.toml --only faults --out build/so_faults_8800
 
 .. list-table::
@@ -921,7 +937,7 @@ place. Run the faults of either grade on its built layout with:
      - What it plants
      - Source
      - Caught by
-     - Time, 8000 / 8800 (s)
+     - Time at 8ab45f0, release 1.1 / 8800 (s)
    * - ``slot_kill_late``
      - The slots match the invalidation key one cycle after the command unit
        drives it
@@ -968,21 +984,22 @@ place. Run the faults of either grade on its built layout with:
        expected
      - 118 / 128
    * - ``scan_lockup_removed``
-     - ``scan_lockup_7`` bypassed on the final netlist, so chain 6 passes
+     - ``scan_lockup_7`` bypassed on the final netlist, so its chain passes
        from ``reg_clk`` to ``core_clk`` flip-flops without a latch
      - *Fujairah-ITS specification*, "Test"
-     - ``make scan-shift``: chain 6 loses a bit with ``reg_clk`` 1 ns before
-       ``core_clk``
+     - ``make scan-shift``: that chain loses a bit with ``reg_clk`` 1 ns
+       before ``core_clk`` (chain 6 on the release 1.1 and 1.2 layouts)
      - 11 / 15
 
-Both runs were made on commit 8ab45f0, release 1.1's on the final netlist of
-``make eco`` and the speed grade's on that of ``make grade``, with the
-sign-off command held to four cores. Each gave ``PASS faults 8 of 8 items
-passed``, in 442 s and 391 s. The times of the table run from a
-fault's patch to its verdict, with the faults of a run going side by side on
-a loaded machine, so they are wall times, not costs. Most of a bench fault's
-time is the bench's build. Before the faults, each run passed the bench and
-the three commands that faults name on the clean copy.
+The times are a record of two runs at commit 8ab45f0, made on the layouts of
+that time and not on the release 1.5 layouts. Release 1.1's run used the final
+netlist of its patched layout, and the speed grade's that of its repaired
+layout, with the sign-off command held to four cores. Each gave ``PASS faults
+8 of 8 items passed``, in 442 s and 391 s. The times of the table run from a
+fault's patch to its verdict, with the faults of a run going side by side on a
+loaded machine, so they are wall times, not costs. Most of a bench fault's time
+is the bench's build. Before the faults, each run passed the bench and the
+three commands that faults name on the clean copy.
 
 An earlier pair of runs (commit 953512f) held ``msi_ready_in_reset`` to the
 bench's ``core_reset``. Release 1.1's run caught it there (``msi_ready high
@@ -991,8 +1008,8 @@ of 8 items passed``, with ``core_reset`` passing at 908 ps. The bench checks
 the level of ``msi_ready`` in reset, and the fault shows only if the port is
 open when a reset takes effect. At 1.0 ns it was open at a core reset of
 ``core_reset`` (the first failure at cycle 1702), and at 908 ps it was closed
-at both. ``make ports-in-reset`` was written for that gap and now catches the
-fault for both grades.
+at both. ``make ports-in-reset`` was written for that gap, and in the runs of
+8ab45f0 it caught the fault for both grades.
 
 The sign-off bench stops at the first assertion of the design, so two faults
 are caught there before the bench's own checks see them. The bench built by
@@ -1004,13 +1021,13 @@ taken and a SYNC completed before an earlier MSI was forwarded, and
 ``forward_without_credit``, ``residency`` reports a forward message sent
 without a credit.
 
-The derivative 2:1 signs off with the same seven faults of the RTL and a
-lockup fault of its own final netlist, whose chains differ from the strip's.
-There ``scan_lockup_7`` sits in chain 10, and with it bypassed ``make
-RUN=fujairah_its_2to1 scan-shift`` reports ``SCAN FAIL chain 10`` (196 of 804
-flops hold the wrong bit with ``reg_clk`` 1 ns before ``core_clk``). That
-case was run by hand on the derivative's working build before its entry was
-written, and the sign-off runs of the derivative give the ``faults`` verdict.
+The derivative's lockup fault differs from the strip's because its chains
+do. In its netlist ``scan_lockup_7`` sits in chain 10. With it bypassed on the
+derivative's working build of release 1.4, run by hand before the fault's entry
+was written, ``make RUN=fujairah_its_2to1 scan-shift`` reported ``SCAN FAIL
+chain 10`` (196 of 804 flops held the wrong bit with ``reg_clk`` 1 ns before
+``core_clk``). The sign-off runs of the derivative give the ``faults``
+verdict.
 
 No fault was changed after its first run. Only one slot and one lockup latch
 were planted. The north port fault leaves ``cmd_ready`` and ``res_ready``
@@ -1021,21 +1038,21 @@ Ports in reset
 ~~~~~~~~~~~~~~
 
 ``make ports-in-reset`` (``tests/ports_in_reset.py`` with
-``tests/cases/ports_in_reset_tb.sv``) simulates the slice's RTL of the run at
-the run's core period, with the memory link idle. It writes ``CTRL.ENABLE``,
+``tests/cases/ports_in_reset_tb.sv``) simulates the RTL in ``rtl/`` at the
+run's core period, with the memory link idle. It writes ``CTRL.ENABLE``,
 waits until ``msi_ready``, ``cmd_ready`` and ``res_ready`` are high, and
 asserts the core reset alone. From the cycle in which the logic enters reset,
 found by the test's own copy of the synchronizer, it offers an MSI, and at
 every fall of ``core_clk`` until the logic leaves reset it requires the three
 ready outputs low and no MSI taken. It then waits until the AXI ready outputs
 are high and does the same for the register port reset with a read and a
-write offered. CI runs it on release 1.1's source.
+write offered. CI runs it at 1.0 ns.
 
-The test passes on release 1.1's RTL at 1.0 ns and at 908 ps
-(``RUN=fujairah_its_8800``). With ``msi_ready_in_reset`` it fails at both
+On release 1.1's RTL the test passed at 1.0 ns and at 908 ps
+(``RUN=fujairah_its_8800``). With ``msi_ready_in_reset`` it failed at both
 periods with ``msi_ready is 1 while the core is in reset`` and ``an MSI is
 taken while the core is in reset``. With ``axi_ready_in_reset``, which the
-bench catches, it fails as well with the AXI ready outputs high and a
+bench catches, it failed as well with the AXI ready outputs high and a
 transfer taken in the first cycle of the register port reset. Those four runs
 were made by hand on copies of the project with each patch applied.
 
@@ -1054,9 +1071,8 @@ show it.
 ``make doorbell-once`` (``tests/doorbell_once.py`` with
 ``tests/cases/doorbell_once_tb.sv``) simulates ``its_command`` alone with a
 model of the vPE table, a memory that answers after four cycles and a pending
-buffer that answers a flush after six. It uses the run's RTL, and CI runs
-it on release 1.1's source. Two vPEs share one 32-byte word of the table, one
-of them resident.
+buffer that answers a flush after six. It reads the RTL in ``rtl/``, and CI
+runs it. Two vPEs share one 32-byte word of the table, one of them resident.
 
 .. list-table::
    :header-rows: 1
@@ -1078,21 +1094,158 @@ of them resident.
    * - End of the run
      - Two doorbells in all, and the neighbour's entry unchanged
 
-On release 1.1's RTL the test passes. With ``doorbell_twice`` it fails with
-five doorbells over the two non-resident periods, the first message being
+On release 1.1's RTL the test passed, and with ``doorbell_twice`` it failed
+with five doorbells over the two non-resident periods, the first message being
 ``DOORBELL FAIL second request in the period: 1 doorbells, expected none``.
 The test offers one request or update at a time. A doorbell request that
 meets a residency update at one edge (C-5) is left to the bench's
 ``residency`` run.
+
+Directed tests of the port rules
+--------------------------------
+
+The bench cannot catch a fault in four rules of *Fujairah-ITS interface* (see
+`Open items`_), so each has a directed test on the RTL in ``rtl/``. Each test is
+a bench of its own in ``tests/cases/``, run by the script of the same stem in
+``tests/`` (``tests/pending_fetch_error.py`` runs
+``tests/cases/pending_fetch_error_tb.sv``, for example), and it ends with a pass
+line or with every check that failed. The deschedule and pending-fetch benches
+take their neighbours from ``tests/cases/slice_neighbours.sv``. Its mesh stop
+answers every memory request in order after six cycles, holds the slice to the
+tag and word rules of the memory link, grants eight forward credits when
+``fwd_active`` rises and returns one for each message. Its AXI4-Lite master
+runs on ``reg_clk``. The TAP bench uses that master with the memory link idle,
+and the AXI bench drives the register port itself.
+
+Run the four in turn with:
+
+.. code-block:: sh
+
+   make directed-tests
+
+Each can also be run alone by its target name. ``axi-core-reset`` and
+``tap-update-edge`` run ``core_clk`` at the run's core period, and the other two
+at 1.0 ns. CI runs ``make directed-tests`` and ``make check-port-faults-fail``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 36 20
+
+   * - Target (bench)
+     - What it drives
+     - What it checks
+     - Bound
+   * - ``deschedule-ack`` (``deschedule_other_redistributor``)
+     - A vPE made resident by redistributor 0x0123 and one MSI forwarded to
+       it, then a descheduled and a table written update for the vPE from
+       redistributor 0x0456
+     - Each update writes the vPE entry once, within the slice's own bytes,
+       and the write is answered before any acknowledgement. The descheduled
+       acknowledgement goes to 0x0456, the redistributor that the update
+       names, and the entry keeps 0x0123. Table written gets no message.
+       ``PROTOCOL_ERRORS`` reads 0 after each update.
+     - Each update taken, and each acknowledgement and the interrupt seen,
+       within 400 core cycles. No message in the 60 cycles after table
+       written's entry write is answered.
+   * - ``axi-core-reset`` (``axi_in_core_reset``)
+     - Back-to-back writes, then back-to-back reads, of ``DTB_LO`` with no
+       delay on any channel, and the core reset pin held low for six core
+       cycles under that traffic. There are 24 cases (writes and reads, the
+       reset taking effect at a ``reg_clk`` edge and between two, six traffic
+       phases each). The memory link is idle.
+     - ``res_ready`` closes at the edge where the reset takes effect, which
+       confirms the bench's count of the synchronizer. After the closing edge
+       and until the reset ends, the AXI readies are low and no write
+       address, write data or read address is taken. Every response is OKAY,
+       traffic resumes after the reset, and ``DTB_LO`` reads 0 after the reset
+       and the last value written after the traffic.
+     - The closing edge is the first ``reg_clk`` edge after the edge at which
+       the core reset takes effect. A transfer at the closing edge itself is
+       allowed, as at any port that closes at an edge.
+   * - ``fetch-error-kept`` (``pending_fetch_error``)
+     - A vPE made resident and descheduled, and one MSI held for it as a mask
+       in pending line 3 (vINTID 1543). The redistributor sets three bits of
+       its own in that line (vINTIDs 1636, 1836 and 2041), the mesh stop
+       answers the first read of the line with ``mrsp_error``, and table
+       written and a resident update follow.
+     - No pending-table write to a word that the slice has not read without
+       error, no write that clears a bit, and the redistributor's three bits
+       still in the line after the resident acknowledgement. No bit that
+       nobody set, nothing outside line 3, and no pending-table access while
+       the redistributor owns the table. ``MEM_ERRORS`` reads 1, ``PENDED`` 1,
+       ``DOORBELLS`` 1 and ``PROTOCOL_ERRORS`` 0. The slice's own bit may be in
+       the line or dropped.
+     - Each step within 400 core cycles. The counters are read after 200
+       cycles without a pending-table access.
+   * - ``tap-update-edge`` (``tap_update_edge``)
+     - The TAP reset through ``tap_tms``, then three BIST runs started through
+       ``BIST_CTRL``, with ``tap_tck`` at 20 ns, at 40 ns, and at 20 ns with 12
+       cycles in Pause-DR before Update-DR. ``tap_tck`` starts 7.3 ns into the
+       run. With no traffic and the memory link idle, each drain ends at once.
+     - ``msi_ready`` and ``cmd_ready`` close within the bound after the fall of
+       ``tap_tck`` in Update-DR. After each run the ports reopen,
+       ``BIST_STATUS`` reads done and pass, the start bit is captured as 1
+       before it is cleared and 0 after, and ``IDCODE`` reads 0x00000001.
+       Inside the TAP, the instruction changes only at a fall of ``tap_tck``
+       in Update-IR or Test-Logic-Reset, and the start bit only at a fall in
+       Update-DR or Test-Logic-Reset. At least one instruction load must be
+       seen.
+     - 3 to 5 core cycles from the fall: two synchronizer stages, the
+       sequencer's drain at the third edge, the registered readies at the
+       fourth and one edge for a registered rise detection. A load at the
+       rise of ``tap_tck`` would close the ports half a ``tap_tck`` period
+       later, 10 core cycles or more. Each run must end within 6,000 core
+       cycles.
+
+No port shows the edge at which the instruction loads. A new instruction
+reaches the ports only from the next Capture-DR, two rises of ``tap_tck`` after
+Update-IR, whichever edge loaded it. ``tap-update-edge`` therefore watches the
+instruction register and the start bit inside the TAP (``u_tap.instruction``
+and ``u_tap.bist_start``), and it is the only one of the four tests that reads
+inside the design. The start bit's edge also shows at the ports, through the
+close of ``msi_ready`` and ``cmd_ready``.
+
+``make check-port-faults-fail`` puts each fault back into a copy of ``rtl/``
+with a patch of ``tests/cases/`` and runs its test on the copy. The target
+fails unless each test fails there with the message of its fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 14 30
+
+   * - Patch
+     - Fault
+     - Test
+     - Message
+   * - ``deschedule_other_redistributor_fault.patch``
+     - A descheduled update taken only from the redistributor in the vPE
+       entry, and counted as a protocol error from any other
+     - ``deschedule-ack``
+     - ``descheduled from the other redistributor: no acknowledgement of type
+       2 to redistributor 0456``
+   * - ``axi_in_core_reset_fault.patch``
+     - The core reset flagged to the register port one ``reg_clk`` cycle late
+     - ``axi-core-reset``
+     - ``write address taken at edge N, with the core in reset``
+   * - ``pending_fetch_error_fault.patch``
+     - A line whose fetch failed written back with its own bits alone
+     - ``fetch-error-kept``
+     - ``write clears pending table byte 204: 10 becomes 00``
+   * - ``tap_update_edge_fault.patch``
+     - The instruction and the start bit loaded at the rise of ``tap_tck``
+       that leaves Update-IR or Update-DR
+     - ``tap-update-edge``
+     - ``msi_ready closed N core edges after the fall of TCK in Update-DR``
+   * - ``tap_instruction_edge_fault.patch``
+     - The instruction alone loaded at that rise, which no port shows
+     - ``tap-update-edge``
+     - ``instruction became B at T, not at a fall of TCK``
 
 Limits
 ------
 
 The bench does not check the following:
 
-- What becomes of the bits of a pending line whose fetch returned
-  ``mrsp_error``, which the interface leaves open. The error is still counted
-  and every other line is checked.
 - The time at which a pend was decided. It is bounded only by the next SYNC,
   so a pend decided from a stale entry just before an invalidation completes
   can go unseen.
@@ -1108,3 +1261,25 @@ The bench does not check the following:
 - Counter saturation and wrap at 32 bits, which the saturation test covers
   outside the bench (see `Counter saturation`_).
 - ``scan_out`` and scan, which the scan shift simulation covers.
+- The four port rules of `Directed tests of the port rules`_, as the open
+  items below explain.
+
+Open items
+~~~~~~~~~~
+
+- The bench tolerates a failed pending-table read. ``its_mem_stop`` marks the
+  line of a pending-table read answered with ``mrsp_error`` as lossy, and
+  ``its_redist`` and ``its_scoreboard`` then accept the loss of the
+  redistributor's bits in that line. The bench therefore does not catch a
+  slice that writes such a line back over bits that it never read, and only
+  ``fetch-error-kept`` does.
+- The bench cannot see the other three port faults of
+  ``check-port-faults-fail``. Its ``deschedule()`` always names the entry's own
+  redistributor. Its check of AXI transfers in a core reset leaves out the
+  first four core cycles of the reset, which hold the edges where a late
+  core-reset flag lets a transfer through. Nothing in it times the TAP's
+  update edges. The directed tests are the only cover of these rules.
+- A pending-table word that never reads back without error holds the vPE's
+  resident flush, and any BIST drain, until a core reset, because its line is
+  fetched again until a fetch succeeds (*Fujairah-ITS interface*, "Memory
+  link"). This is reasoned from the RTL and has not been simulated.

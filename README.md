@@ -128,14 +128,12 @@ and the step each one runs. The test command, which CI runs, is:
 
 | Command | Builds |
 |---|---|
-| `make signoff SIGNOFF_ARGS=--release` | Release 1.1 from a clean build folder: release 1.0 rebuilt and held to its MD5, patched, its views built, then the sign-off command with every project check beside it |
-| `make signoff SIGNOFF_RUN=fujairah_its_8800 SIGNOFF_ARGS=--release` | The speed grade the same way, from releases 1.0 and 1.1 |
-| `make eco`, `make grade` | The layout of release 1.1 or of the grade, without the sign-off |
-| `make RUN=fujairah_its_eco handoff`, `make RUN=fujairah_its_8800 handoff` | The views of a grade, each read back by the tool that consumes it |
-| `make RUN=... kit`, `make check-kit` | Copy the text views into the kit and write its manifest; read both kits without a build |
-| `make final`, `make check-start` | Release 1.0's layout, and the check of its MD5 |
-| `make derivative` | The derivative 2:1 from a fresh synthesis of release 1.1's RTL, without the sign-off |
-| `make signoff SIGNOFF_RUN=fujairah_its_2to1 SIGNOFF_ARGS=--release` | The derivative the same way, with its views and project checks |
+| `make signoff SIGNOFF_ARGS=--release` | The 8000 grade from a clean build folder: synthesis to GDS, its views, then the sign-off command with every project check beside it |
+| `make signoff SIGNOFF_RUN=fujairah_its_8800 SIGNOFF_ARGS=--release` | The speed grade the same way, from the 8000 grade's layout |
+| `make signoff SIGNOFF_RUN=fujairah_its_2to1 SIGNOFF_ARGS=--release` | The derivative the same way |
+| `make final`, `make grade`, `make derivative` | The layout of the 8000 grade, of the speed grade or of the derivative, without the sign-off |
+| `make RUN=... handoff` | The views of a grade or the derivative, each read back by the tool that consumes it |
+| `make RUN=... kit`, `make check-kit` | Copy the text views into the kit and write its manifest; read every kit without a build |
 
 `make signoff` passes only on SIGNOFF PASS with every project check passed.
 `SIGNOFF_ARGS=--record` writes the run table `runs/signoff.csv`. Build output
@@ -146,9 +144,11 @@ Other targets build single stages (`synth`, `place`, `cts`, `route`,
 `clock-structure`, `floorplan-final`, `slvt-final`, `scan-wire`,
 `workload-power`, `ir-modes`, `ir-signoff`, `reset-x`, `scan-shift`,
 `netlist-bist`, `counter-saturate`, `doorbell-once`, `ports-in-reset`,
-`pin-order-1-1`, `timing-summary` and `path-survey`. Each `check-*-fail`
-target runs a check on a bad input, where it must fail. Add `RUN=fujairah_its_eco`
-or `RUN=fujairah_its_8800` for a grade.
+`directed-tests` (`deschedule-ack`, `axi-core-reset`, `fetch-error-kept`,
+`tap-update-edge`), `pin-order-8000`, `timing-summary` and `path-survey`. Each
+`check-*-fail` target runs a check on a bad input, where it must fail. Add
+`RUN=fujairah_its_8800` or `RUN=fujairah_its_2to1` for the speed grade or the
+derivative.
 
 ## Open items
 
