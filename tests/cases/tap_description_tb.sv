@@ -150,6 +150,9 @@ module tap_description_tb;
     tdo = tap_tdo;
   endtask
 
+  // core cycle of the last fall of TCK in Update-IR or Update-DR
+  longint update_cycle = -1;
+
   // A scan of the instruction or a data register from Run-Test/Idle back to it
   task automatic scan(bit instruction, int length, logic [63:0] data, output logic [63:0] captured);
     logic tdo;
@@ -163,7 +166,14 @@ module tap_description_tb;
       captured[i] = tdo;
     end
     step(1, 0, tdo);
-    step(0, 0, tdo);
+
+    // note the fall of TCK in Update, where the register's output changes
+    @(negedge tap_tck);
+    update_cycle = cycle;
+    tap_tms = 0;
+    tap_tdi = 0;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
   endtask
 
   initial begin
@@ -199,7 +209,7 @@ module tap_description_tb;
     // Start a run, wait for done and read the result
     scan(1, IR_LENGTH, 64'(CODE_BIST_CTRL), captured);
     scan(0, BIST_CTRL_LENGTH, 64'(1) << START_BIT, captured);
-    started = cycle;
+    started = update_cycle;
     scan(1, IR_LENGTH, 64'(CODE_BIST_STATUS), captured);
     done = 0;
     for (int poll = 0; poll < STATUS_POLLS && !done; poll++) begin
