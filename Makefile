@@ -27,6 +27,7 @@ export LAYOUT_SETTINGS :=
 SDC_DIR := constraints/8800
 GRADE_CONFIG := signoff/grade_8800.toml
 LIMITS_FILE := signoff/fujairah_its_8800.limits.toml
+HANDOFF_SHARED := func,bist
 else ifeq ($(RUN),$(DERIVATIVE_RUN))
 SOURCES ?= $(RTL_SOURCES)
 ROUTED := 11_hold_eco
@@ -40,7 +41,7 @@ ROUTED := 11_hold_eco
 FLOORPLAN := $(RESULTS)/2_floorplan
 export GRADE_SETTINGS :=
 export LAYOUT_SETTINGS :=
-# The models of func and bist are equal on the 8000 grade's layout
+# The models of func and bist are equal on the strip's layouts
 HANDOFF_SHARED := func,bist
 endif
 # The mode constraints of the run. The layout scripts read the grade's
@@ -63,7 +64,7 @@ export THREADS FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn place_global place cts route final signoff clock-report clock-report-final ci-flow equivalence timing ir slvt \
-  scan-wire check-scan-wire-case check-scan-wire-fail floorplan-final slvt-final \
+  scan-wire check-scan-wire-case check-scan-wire-fail check-route-opens-fail floorplan-final slvt-final \
   check-floorplan check-cases check-clock-case clean FORCE
 .DELETE_ON_ERROR:
 
@@ -134,19 +135,27 @@ define restore
 	fi
 endef
 
-# Hold repair on the routed layout, from its wires extracted in a session before
+# Hold repair on the routed layout, from its wires extracted in a session
+# before, with the nets that the detailed router left open routed again
 $(RESULTS)/11_hold_eco.inputs: $(RESULTS)/10_route_detail.odb flow/extract.tcl flow/hold_eco.tcl $(EDIT_SCRIPTS) \
-  flow/settings.tcl $(GRADE_INPUTS) $(SDC_FILES) FORCE
+  flow/route_opens.py flow/scan_wire.py flow/settings.tcl $(GRADE_INPUTS) $(SDC_FILES) FORCE
 	$(inputs)
 $(RESULTS)/11_hold_eco.odb: $(RESULTS)/11_hold_eco.inputs
 	@echo "layout: 11_hold_eco"
+	$(ROUTE_OPENS) --def $(RESULTS)/10_route_detail.def --out $(RESULTS)/10_route_opens.txt > $(RESULTS)/10_route_opens.log 2>&1 \
+	  || (tail -20 $(RESULTS)/10_route_opens.log; exit 1)
+	@grep -E '^route_opens: (open|[0-9]+ routed)' $(RESULTS)/10_route_opens.log
 	RESULTS=$(RESULTS) STAGE=10_route_detail $(call layout,$(THREADS),flow/extract.tcl) > $(RESULTS)/10_extract.log 2>&1 \
 	  || (tail -20 $(RESULTS)/10_extract.log; exit 1)
 	rm -f $(RESULTS)/11_hold_eco_routed.def
-	RESULTS=$(RESULTS) $(call layout,$(PLACE_THREADS),flow/hold_eco.tcl) > $(RESULTS)/11_hold_eco.log 2>&1 \
-	  || (tail -20 $(RESULTS)/11_hold_eco.log; exit 1)
+	RESULTS=$(RESULTS) OPEN_NETS=$(RESULTS)/10_route_opens.txt $(call layout,$(PLACE_THREADS),flow/hold_eco.tcl) \
+	  > $(RESULTS)/11_hold_eco.log 2>&1 || (tail -20 $(RESULTS)/11_hold_eco.log; exit 1)
 	@grep -E '^hold_eco:|^Design area' $(RESULTS)/11_hold_eco.log || true
 	$(call restore,$(RESULTS),$(RESULTS)/10_route_detail.def,11_hold_eco)
+	$(ROUTE_OPENS) --def $(RESULTS)/11_hold_eco.def --out $(RESULTS)/11_route_opens.txt > $(RESULTS)/11_route_opens.log 2>&1 \
+	  || (tail -20 $(RESULTS)/11_route_opens.log; exit 1)
+	@grep -E '^route_opens: (open|[0-9]+ routed)' $(RESULTS)/11_route_opens.log
+	@test ! -s $(RESULTS)/11_route_opens.txt || { echo "11_hold_eco: nets still open after routing again"; exit 1; }
 	$(call picture,11_hold_eco)
 
 # The hold repair on a forced case: the final layout with the margin raised
@@ -205,9 +214,11 @@ clock-report: $(RESULTS)/clock_report_8_cts.rpt
 clock-report-final: $(RESULTS)/clock_report_final.rpt
 
 # Scan chain wire against the routed signal wire, traced on the routed DEF
-SCAN_WIRE := $(PYTHON) flow/scan_wire.py $(foreach lef,$(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+LAYOUT_LEFS := $(foreach lef,$(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(PLATFORM)/lef/$(macro).lef),--lef $(lef))
+SCAN_WIRE := $(PYTHON) flow/scan_wire.py $(LAYOUT_LEFS)
+ROUTE_OPENS := $(PYTHON) flow/route_opens.py $(LAYOUT_LEFS)
 scan-wire: $(RESULTS)/final.gds
 	$(SCAN_WIRE) --def $(RESULTS)/final.def
 
@@ -226,6 +237,15 @@ check-scan-wire-case: $(RESULTS)/7_place_detail.odb
 # The scan wire check on a layout whose scan branch to one SI pin detours
 check-scan-wire-fail:
 	$(call scan_wire_must_fail,tests/cases/scan_wire_detour.def,1,^scan_wire: FAIL )
+
+# The wiring trace on a layout with one wire end short of its via, where it
+# must find that net open
+check-route-opens-fail:
+	@mkdir -p build
+	@$(ROUTE_OPENS) --def tests/cases/route_open.def --out build/route_open_case.txt --must-find | grep '^route_opens: open' \
+	  || { echo "$@: the trace found no open net"; exit 1; }
+	@grep -qx ff0_qn build/route_open_case.txt || { echo "$@: ff0_qn is not listed open"; exit 1; }
+	@echo "$@: tests/cases/route_open.def has net ff0_qn open, as it must"
 
 # The clock report on a tree with one macro clocked late, where it must fail
 check-clock-case: $(RESULTS)/8_cts.odb

@@ -8,6 +8,7 @@ import sys
 import time
 
 LIMIT_PCT = 4.0
+KEEP_ALL_GEOMETRY = False
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 NET_OPTIONS = ("USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "FIXEDBUMP", "ORIGINAL", "PATTERN", "ESTCAP",
@@ -389,7 +390,7 @@ def read_net(tokens, layout, library):
     length = sum(abs(x2 - x1) + abs(y2 - y1) for _, x1, y1, x2, y2 in segments)
 
     # Keep the geometry only of nets that can carry a scan branch, to save memory
-    if not any(may_be_scan_sink(layout, instance, pin) for instance, pin in pins):
+    if not KEEP_ALL_GEOMETRY and not any(may_be_scan_sink(layout, instance, pin) for instance, pin in pins):
         segments, cuts = None, None
     layout["nets"][name] = {"pins": pins, "use": use, "length": length, "routed": bool(wiring),
                             "segments": segments, "cuts": cuts}

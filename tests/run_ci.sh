@@ -62,6 +62,7 @@ step derivative-early-signoff verdict signoff/fujairah_its_2to1.toml build/ci_ea
   --early build/fujairah_its_2to1/6_scan_stitch.def --out build/signoff-early-2to1
 step floorplan-checks-on-bad-inputs make check-cases
 step scan-wire-on-a-bad-input make check-scan-wire-fail
+step wiring-trace-on-a-bad-input make check-route-opens-fail
 step ir-signoff-on-bad-sign-off-folders make check-ir-signoff-fail
 step four-state-reset make reset-x
 step hand-off-kit make check-kit
