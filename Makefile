@@ -136,26 +136,33 @@ define restore
 endef
 
 # Hold repair on the routed layout, from its wires extracted in a session
-# before, with the nets that the detailed router left open routed again
+# before. The detailed router can leave a wire end short of a via's pad and
+# still count the net as joined, so every net is traced first, and a wire
+# that stops short of its via on the same track is extended to it and the
+# layout read back and checked by the router.
 $(RESULTS)/11_hold_eco.inputs: $(RESULTS)/10_route_detail.odb flow/extract.tcl flow/hold_eco.tcl $(EDIT_SCRIPTS) \
   flow/route_opens.py flow/scan_wire.py flow/settings.tcl $(GRADE_INPUTS) $(SDC_FILES) FORCE
 	$(inputs)
 $(RESULTS)/11_hold_eco.odb: $(RESULTS)/11_hold_eco.inputs
 	@echo "layout: 11_hold_eco"
-	$(ROUTE_OPENS) --def $(RESULTS)/10_route_detail.def --out $(RESULTS)/10_route_opens.txt > $(RESULTS)/10_route_opens.log 2>&1 \
-	  || (tail -20 $(RESULTS)/10_route_opens.log; exit 1)
-	@grep -E '^route_opens: (open|[0-9]+ routed)' $(RESULTS)/10_route_opens.log
-	RESULTS=$(RESULTS) STAGE=10_route_detail $(call layout,$(THREADS),flow/extract.tcl) > $(RESULTS)/10_extract.log 2>&1 \
-	  || (tail -20 $(RESULTS)/10_extract.log; exit 1)
-	rm -f $(RESULTS)/11_hold_eco_routed.def
-	RESULTS=$(RESULTS) OPEN_NETS=$(RESULTS)/10_route_opens.txt $(call layout,$(PLACE_THREADS),flow/hold_eco.tcl) \
-	  > $(RESULTS)/11_hold_eco.log 2>&1 || (tail -20 $(RESULTS)/11_hold_eco.log; exit 1)
-	@grep -E '^hold_eco:|^Design area' $(RESULTS)/11_hold_eco.log || true
-	$(call restore,$(RESULTS),$(RESULTS)/10_route_detail.def,11_hold_eco)
+	rm -f $(RESULTS)/10_route_patched.* $(RESULTS)/11_hold_eco_routed.def
+	$(ROUTE_OPENS) --def $(RESULTS)/10_route_detail.def --out $(RESULTS)/10_route_opens.txt --patch $(RESULTS)/10_route_patched.def \
+	  > $(RESULTS)/10_route_opens.log 2>&1 || (tail -20 $(RESULTS)/10_route_opens.log; exit 1)
+	@grep -E '^route_opens: (open|patch|[0-9]+ routed)' $(RESULTS)/10_route_opens.log
+	if [ -s $(RESULTS)/10_route_opens.txt ]; then from=10_route_patched; \
+	  RESULTS=$(RESULTS) STAGE=$$from $(call layout,$(THREADS),flow/read_restored.tcl) > $(RESULTS)/$$from.log 2>&1 \
+	    || { tail -20 $(RESULTS)/$$from.log; exit 1; }; grep '^restored:' $(RESULTS)/$$from.log; \
+	else from=10_route_detail; fi; \
+	RESULTS=$(RESULTS) STAGE=$$from $(call layout,$(THREADS),flow/extract.tcl) > $(RESULTS)/10_extract.log 2>&1 \
+	  || { tail -20 $(RESULTS)/10_extract.log; exit 1; }; \
+	RESULTS=$(RESULTS) HOLD_FROM=$$from $(call layout,$(PLACE_THREADS),flow/hold_eco.tcl) > $(RESULTS)/11_hold_eco.log 2>&1 \
+	  || { tail -20 $(RESULTS)/11_hold_eco.log; exit 1; }; \
+	grep -E '^hold_eco:|^Design area' $(RESULTS)/11_hold_eco.log; \
+	$(call restore,$(RESULTS),$(RESULTS)/$$from.def,11_hold_eco)
 	$(ROUTE_OPENS) --def $(RESULTS)/11_hold_eco.def --out $(RESULTS)/11_route_opens.txt > $(RESULTS)/11_route_opens.log 2>&1 \
 	  || (tail -20 $(RESULTS)/11_route_opens.log; exit 1)
 	@grep -E '^route_opens: (open|[0-9]+ routed)' $(RESULTS)/11_route_opens.log
-	@test ! -s $(RESULTS)/11_route_opens.txt || { echo "11_hold_eco: nets still open after routing again"; exit 1; }
+	@test ! -s $(RESULTS)/11_route_opens.txt || { echo "11_hold_eco: nets still open"; exit 1; }
 	$(call picture,11_hold_eco)
 
 # The hold repair on a forced case: the final layout with the margin raised
@@ -239,13 +246,15 @@ check-scan-wire-fail:
 	$(call scan_wire_must_fail,tests/cases/scan_wire_detour.def,1,^scan_wire: FAIL )
 
 # The wiring trace on a layout with one wire end short of its via, where it
-# must find that net open
+# must find that net open, and the patch that extends the wire to the via
 check-route-opens-fail:
 	@mkdir -p build
 	@$(ROUTE_OPENS) --def tests/cases/route_open.def --out build/route_open_case.txt --must-find | grep '^route_opens: open' \
 	  || { echo "$@: the trace found no open net"; exit 1; }
 	@grep -qx ff0_qn build/route_open_case.txt || { echo "$@: ff0_qn is not listed open"; exit 1; }
-	@echo "$@: tests/cases/route_open.def has net ff0_qn open, as it must"
+	@$(ROUTE_OPENS) --def tests/cases/route_open.def --out build/route_open_case.txt --patch build/route_open_patched.def \
+	  | grep '^route_opens: patch: wrote .*, 1 of 1 open nets joined' || { echo "$@: the patch did not join ff0_qn"; exit 1; }
+	@echo "$@: tests/cases/route_open.def has net ff0_qn open, as it must, and the patch joins it"
 
 # The clock report on a tree with one macro clocked late, where it must fail
 check-clock-case: $(RESULTS)/8_cts.odb

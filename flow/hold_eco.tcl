@@ -50,26 +50,14 @@ foreach scene [sta::scenes] {
     [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
 }
 
-# Nets whose wires do not join all their pins, as traced on the routed DEF.
-# The detailed router can leave a wire end short of a via's pad and still
-# count the net as connected, so such nets are routed again here.
-set open_nets {}
-if {[info exists ::env(OPEN_NETS)]} {
-  set file [open $::env(OPEN_NETS)]
-  set open_nets [lsearch -all -inline -not [split [read $file] \n] {}]
-  close $file
-}
-puts "hold_eco: [llength $open_nets] open nets to route again"
-
 # Repair hold where it falls short of the margin, between the placed cells,
-# which stay where they are. With nothing short and nothing open, the routed
-# layout stays as it is.
+# which stay where they are. With nothing short, the routed layout stays as it is.
 set worst 1e9
 foreach scene [sta::scenes] {
   set worst [expr {min($worst, [worst_slack -min -scene [$scene name]])}]
 }
 puts [format "hold_eco: worst hold %.1f ps against a margin of %.1f ps" $worst $eco_hold_margin]
-if {$worst >= $eco_hold_margin && ![llength $open_nets]} {
+if {$worst >= $eco_hold_margin} {
   puts "hold_eco: 0 cells added"
   write_db $results/$to.odb
   write_def $results/$to.def
@@ -82,12 +70,10 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-if {$worst < $eco_hold_margin} {
-  set locked [lock_placed_cells $block]
-  repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
-  unlock_cells $locked
-}
+set locked [lock_placed_cells $block]
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+unlock_cells $locked
 
 # Nets of the added and resized cells, which are the nets the repair touched
 set added 0
@@ -107,7 +93,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold_eco: $added cells added"
-lappend touched {*}$open_nets
 
 # Route the touched nets
 set restore [route_touched_nets $block $touched $results/${to}_drc.rpt hold_eco]
