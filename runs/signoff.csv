@@ -36,7 +36,7 @@ fujairah_its_2to1,cell_area_um2,10016.4
 fujairah_its_2to1,core_area_um2,30370.3
 fujairah_its_2to1,core_aspect,2.00351
 fujairah_its_2to1,die_area_um2,31986.4
-fujairah_its_2to1,excepted_endpoints,9030
+fujairah_its_2to1,excepted_endpoints,9036
 fujairah_its_2to1,exceptions,16
 fujairah_its_2to1,hold_slack_ns,0.006716
 fujairah_its_2to1,max_delays_ns,8
@@ -45,7 +45,7 @@ fujairah_its_2to1,power_mw,80.4702
 fujairah_its_2to1,setup_slack_ns,0.042126
 fujairah_its_2to1,synth_cells,58588
 fujairah_its_2to1,timed_endpoints,122588
-fujairah_its_2to1,wire_length_um,506536
+fujairah_its_2to1,wire_length_um,492205
 fujairah_its_8800,bench_bist_all_end_ns,4915
 fujairah_its_8800,bench_bist_all_start_ns,4741
 fujairah_its_8800,bench_bist_end_ns,5668
