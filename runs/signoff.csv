@@ -12,7 +12,7 @@ fujairah_its,bench_window_start_ns,6499
 fujairah_its,cell_area_um2,10027.6
 fujairah_its,core_area_um2,30382.4
 fujairah_its,die_area_um2,32293.4
-fujairah_its,excepted_endpoints,9028
+fujairah_its,excepted_endpoints,9036
 fujairah_its,exceptions,16
 fujairah_its,hold_slack_ns,0.00581
 fujairah_its,max_delays_ns,8
@@ -59,7 +59,7 @@ fujairah_its_8800,bench_window_start_ns,5893
 fujairah_its_8800,cell_area_um2,10054.1
 fujairah_its_8800,core_area_um2,30382.4
 fujairah_its_8800,die_area_um2,32293.4
-fujairah_its_8800,excepted_endpoints,9074
+fujairah_its_8800,excepted_endpoints,9082
 fujairah_its_8800,exceptions,18
 fujairah_its_8800,hold_slack_ns,0.005815
 fujairah_its_8800,max_delays_ns,8.724
