@@ -440,11 +440,12 @@ ci:
 
 # The README's layout picture, from the last stage built
 LAST_DEF = $(lastword $(sort $(wildcard $(RESULTS)/[0-9]_*.def)) $(sort $(wildcard $(RESULTS)/1[0-9]_*.def)) $(wildcard $(RESULTS)/final.def))
+PICTURE ?= doc/$(if $(filter $(DERIVATIVE_RUN),$(RUN)),layout_2to1,layout).png
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAST_DEF) IMAGE=$(RESULTS)/readme_picture.png \
 	  openroad -no_splash -exit flow/picture.tcl > $(RESULTS)/readme_picture.log 2>&1
-	convert $(RESULTS)/readme_picture.png -resize 900x doc/layout.png
-	@echo "picture: doc/layout.png from $(LAST_DEF)"
+	convert $(RESULTS)/readme_picture.png -resize 900x $(PICTURE)
+	@echo "picture: $(PICTURE) from $(LAST_DEF)"
 
 # Clock structure, timing summary, power and IR drop of every mode, and the hand-off views
 include flow/clock.mk flow/power.mk flow/handoff.mk flow/counters.mk flow/grade.mk flow/derivative.mk
