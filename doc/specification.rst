@@ -1182,6 +1182,12 @@ is 2.16 um larger on every side, 250.992 um by 127.440 um. The plan's first
 estimate was one width step wider, 247.104 um (30,423 um2, aspect 2.007,
 52.9%).
 
+The release 1.5 RTL synthesizes to 57,704 cells, 8,185.7 um2 as the
+floorplan reads them, and the same rule gives a core of 246.240 um by
+123.120 um (30,317.1 um2, aspect 2.000) and a die of 250.560 um by
+127.440 um, one width step narrower than release 1.4's. The derivative's
+release 1.5 layout and its abstract have that outline.
+
 Macros
 ~~~~~~
 
@@ -1267,14 +1273,15 @@ the edge or as a share of it, and the floorplan prints the span of each.
 Bumps and power grid
 ~~~~~~~~~~~~~~~~~~~~
 
-The bumps are 5 columns by 3 rows of the 50 um array, centred on the core at
-(125.496, 63.720) um, with the middle row on the core's centre line. VDD and
+The bumps are 5 columns by 3 rows of the 50 um array, centred on the core,
+at (125.280, 63.720) um on the release 1.5 layout (125.496 on release 1.4's
+wider core), with the middle row on the core's centre line. VDD and
 VSS alternate with VSS at the centre, which gives 8 VDD and 7 VSS bumps. Each
 20 um pad feeds the M9 straps of its rail under it. The bump map goes to the
 chip with the hand-off, and the chip must align the block's mid-height to a
 bump row of its 50 um array (DV-01).
 
-.. csv-table:: Bumps at x 25.496, 75.496, 125.496, 175.496 and 225.496 um
+.. csv-table:: Bumps at x 25.280, 75.280, 125.280, 175.280 and 225.280 um on the release 1.5 layout
    :header: "Row", "y, die (core) (um)", "Bumps from west to east"
 
    "North", "113.720 (111.56)", "VDD, VSS, VDD, VSS, VDD"

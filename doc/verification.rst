@@ -988,7 +988,8 @@ place. Run the faults of either grade on its built layout with:
        from ``reg_clk`` to ``core_clk`` flip-flops without a latch
      - *Fujairah-ITS specification*, "Test"
      - ``make scan-shift``: that chain loses a bit with ``reg_clk`` 1 ns
-       before ``core_clk`` (chain 6 on the release 1.1 and 1.2 layouts)
+       before ``core_clk`` (chain 5 on the release 1.5 layouts, chain 6 on
+       those of releases 1.1 and 1.2)
      - 11 / 15
 
 The times are a record of two runs at commit 8ab45f0, made on the layouts of
