@@ -228,6 +228,51 @@ clock tree is built. Cells are placed cells, fill and taps aside.
      - 0 router violations, ``drc`` passed
      - 67,717
      - 10,016 cells (sign-off)
+   * - :doc:`release-1-5`, 8000 grade, first release run
+     - cd85acf
+     - new layout from the release 1.5 RTL, whole sign-off with
+       ``--release`` from a clean clone, SIGNOFF FAIL on ``record`` alone
+       (excepted endpoints), every project check passed
+     - +28.4 (sign-off, extracted)
+     - 0
+     - +8.6 at FF (sign-off)
+     - 0
+     - 0 router violations, ``drc`` passed
+     - 66,862
+     - 10,000 cells (sign-off)
+   * - :doc:`release-1-5`, 8000 grade
+     - 02316bc
+     - new layout from the release 1.5 RTL, whole sign-off with
+       ``--release`` from a clean clone, SIGNOFF PASS, every project check passed
+     - +28.4 (sign-off, extracted)
+     - 0
+     - +8.6 at FF (sign-off)
+     - 0
+     - 0 router violations, ``drc`` passed
+     - 66,862
+     - 10,000 cells (sign-off)
+   * - :doc:`release-1-5`, speed grade 8800
+     - 02316bc
+     - the 8000 grade's new layout repaired for 908 ps, whole sign-off with
+       ``--release`` from a clean clone, SIGNOFF PASS, every project check passed
+     - +5.5 (``capture``), +14.9 (``func``), sign-off, extracted
+     - 0
+     - +8.6 at FF (sign-off)
+     - 0
+     - 0 router violations, ``drc`` passed
+     - 66,862
+     - 10,000 cells (sign-off)
+   * - :doc:`release-1-5`, derivative 2:1
+     - 3084697
+     - new layout from the release 1.5 RTL, whole sign-off with
+       ``--release`` from a clean clone, SIGNOFF PASS, every project check passed
+     - +34.0 (sign-off, extracted)
+     - 0
+     - +3.3 at FF (sign-off)
+     - 0
+     - 0 router violations, ``drc`` passed
+     - 65,866
+     - 9,929 cells (sign-off)
 
 .. toctree::
    :hidden:
@@ -242,3 +287,4 @@ clock tree is built. Cells are placed cells, fill and taps aside.
    speed-grade-8800
    release-1-3
    derivative-2to1
+   release-1-5

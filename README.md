@@ -13,100 +13,97 @@ holds the configuration, and an IEEE 1149.1 TAP runs March C- on all eleven
 SRAM macros at once.
 
 The block is `fujairah_its`, flat, in ASAP7 at the SS corner (0.63 V, 100 C),
-with 68,326 placed cells and eleven macros in one row along the north edge of
+with 66,862 placed cells and eleven macros in one row along the north edge of
 a 4:1 strip (die 355.968 x 90.720 um). Two grades of it ship behind one
 abstract, pin order and bump map. A derivative chip takes the same function
-at the 8000 grade in an outline twice as long as it is tall (die 250.992 x
-127.440 um), laid out afresh.
+at the 8000 grade in an outline twice as long as it is tall (die 250.560 x
+127.440 um), laid out on its own.
 
-<img src="doc/layout.png" width="540" alt="Strip, release 1.1"> <img src="doc/layout_2to1.png" width="300" alt="Derivative 2:1">
+<img src="doc/layout.png" width="540" alt="Strip, release 1.5"> <img src="doc/layout_2to1.png" width="300" alt="Derivative 2:1, release 1.5">
 
 ## Status
 
+Release 1.5 mends four faults at the ports (see the specification, "RTL
+changes after the freeze"), and every layout is built anew from that RTL.
+The strip's outline, pins and bump map are unchanged. The derivative's die
+is one width step narrower than release 1.4's (250.560 um against
+250.992 um), since its outline follows the cell area of synthesis, and
+its bump columns lie 0.216 um further west.
+
 | Grade | Release | Clocks | Layout | Signed off |
 |---|---|---|---|---|
-| 8000 | 1.1 | `core_clk` 1.0 ns, `reg_clk` 2.0 ns | release 1.0's layout with the saturating counters patched in, final DEF MD5 c59abcf3dd31c8baaaa3078d755a627f | 68bc12d, release 1.4 run of release 1.1 |
-| 8800 | 1.2 | `core_clk` 908 ps, `reg_clk` 1.816 ns | release 1.1's layout with 631 Vt swaps and 6 sized cells, final DEF MD5 38fd51cce20273cadaff2f9db6c37788 | 68bc12d, release 1.4 run of the grade |
-| 8000, derivative 2:1 | 1.4 | `core_clk` 1.0 ns, `reg_clk` 2.0 ns | release 1.1's RTL laid out afresh in a 2:1 outline, final DEF MD5 fe3d7a724e6981b08e0d4de2b00ff8a1 | d4cb901, release 1.4 run of the derivative |
+| 8000 grade | 1.5 | `core_clk` 1.0 ns, `reg_clk` 2.0 ns | the RTL laid out in the strip, final DEF MD5 260dbf196f283459c547ca9bcbf18c43 | 02316bc, release run |
+| Speed grade 8800 | 1.5 | `core_clk` 908 ps, `reg_clk` 1.816 ns | the 8000 grade's layout with 4,455 cells moved to a faster Vt, final DEF MD5 0dd3f7b91a3df0ec43e950bd7f2b111c | 02316bc, release run |
+| Derivative 2:1 (8000 grade) | 1.5 | `core_clk` 1.0 ns, `reg_clk` 2.0 ns | the RTL laid out in a 2:1 outline, final DEF MD5 284af8daf18f564c01db0079486ed8b4 | 3084697, release run |
 
-Release 1.4 adds the derivative 2:1 and puts a cover abstract (the pins, the
-supply pins and an obstruction over every layer, about 220 kB) in the kit of
-every grade, so that the kits hold every view but the GDS, netlist and
-parasitics. Release 1.0 (final DEF MD5 7b1d165c21f4b5e16a4f140cf823e530) is
-superseded and kept only as the start of both grades. The run records
-"Release 1.3: hand-off kit" and "Derivative 2:1" in [runs/](runs/index.rst)
-quote the reports.
+A "release run" is `make signoff ... SIGNOFF_ARGS=--release` of that grade or
+the derivative from a clean clone of the named commit beside the locked
+limits, with an empty build folder. The run record "Release 1.5: port mends
+and new layouts" in [runs/](runs/index.rst) quotes their reports, and the
+records of releases 1.0 to 1.4 hold the earlier layouts, tables and history.
 
-### Release 1.1, the 8000 grade
+### 8000 grade
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 | +63.8 ps in `func` and `bist`, +43.1 ps in `capture` | 68bc12d, release 1.4 run |
-| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | 68bc12d, release 1.4 run |
-| Hold at SS and FF, every mode | slack of at least 0 | +5.9 ps at FF, +27.6 ps at SS | 68bc12d, release 1.4 run |
-| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | 68bc12d, release 1.4 run |
-| Error and drop counters | stop at 0xFFFF_FFFF | 126 cases pass on the RTL and both netlists | 68bc12d, release 1.4 run |
-| Clock skew with macros | 80 ps | 44.1 ps at SS, 32.1 ps at FF | 68bc12d, release 1.4 run |
-| Static IR at the heavier workload's power | 2.4% per rail | 1.64% on concurrent BIST | 68bc12d, release 1.4 run |
-| SLVT share | at most 35% of cells | 0.1% | 68bc12d, release 1.4 run |
-| Scan | 16 chains within 1% of the average, scan wire under 4% | 804 to 805 flops, 3.38% | 68bc12d, release 1.4 run |
-| Coverage and mutants | 90% of lines and branches; the sign-off command's draw | 99.8%, 98.6%; 29 of 30, 19 of 20 | 68bc12d, release 1.4 run |
-| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.83 ps at most | 68bc12d, release 1.4 run |
-| Hand-off kit | each committed view equal to the fresh build | 21 of 21 views equal (`rebuilt`), the cover abstract among them; 3 of 3 large views at their manifest MD5 | 68bc12d, release 1.4 run |
-| Planted faults | each caught | 8 of 8 caught (`faults`) | 68bc12d, release 1.4 run |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (32 checks), every project check passed | 68bc12d, release 1.4 run |
+| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 | +28.4 ps in each | 02316bc, release run |
+| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +803.5 ps | 02316bc, release run |
+| Hold at SS and FF, every mode | slack of at least 0 | +8.6 ps at FF, +26.9 ps at SS | 02316bc, release run |
+| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | 02316bc, release run |
+| Error and drop counters | stop at 0xFFFF_FFFF | 126 cases pass on the RTL and both netlists | 02316bc, release run |
+| Clock skew with macros | 80 ps | 43.8 ps at SS, 29.8 ps at FF | 02316bc, release run |
+| Static IR at the heavier workload's power | 2.4% per rail | 1.65% on VSS at 80.5 mW (2.03% by the project's solver) | 02316bc, release run |
+| SLVT share | at most 35% of cells | 0% | 02316bc, release run |
+| Scan | 16 chains within 1% of the average, scan wire under 4% | 804 to 805 flops, 3.24% | 02316bc, release run |
+| Coverage and mutants | 90% of lines and branches; the sign-off command's draw | 99.8%, 98.6%; 29 of 30, 19 of 20 | 02316bc, release run |
+| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.92 ps at most | 02316bc, release run |
+| Hand-off kit | each committed view equal to the fresh build | 21 of 21 views equal (`rebuilt`); 3 of 3 large views at their manifest MD5 | 02316bc, release run |
+| Planted faults | each caught | 8 of 8 caught (`faults`) | 02316bc, release run |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 checks), every project check passed | 02316bc, release run |
 
 ### Speed grade 8800
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 at 908 ps | +21.2 ps in `func` and `bist`, +3.3 ps in `capture` | 68bc12d, release 1.4 run |
-| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +790.6 ps | 68bc12d, release 1.4 run |
-| Hold at SS and FF, every mode | slack of at least 0 | +5.8 ps at FF, +29.7 ps at SS | 68bc12d, release 1.4 run |
-| Outline, pins, pin order, bump map | release 1.1's | unchanged (`frozen`, `pin-order-1-1`) | 68bc12d, release 1.4 run |
-| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | 68bc12d, release 1.4 run |
-| Clock skew with macros | 80 ps | 44.1 ps at SS, 32.0 ps at FF | 68bc12d, release 1.4 run |
-| Static IR at the heavier workload's power | 2.4% per rail | 1.80% on concurrent BIST, 88.6 mW | 68bc12d, release 1.4 run |
-| SLVT share | at most 35% of cells | 1.0% | 68bc12d, release 1.4 run |
-| Memory BIST on the final netlist | passes at 908 ps and names a failing macro | passes, names each of the 11 | 68bc12d, release 1.4 run |
-| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.60 ps at most | 68bc12d, release 1.4 run |
-| Hand-off kit | each committed view equal to the fresh build | 21 of 21 views equal (`rebuilt`), the cover abstract among them; 3 of 3 large views at their manifest MD5 | 68bc12d, release 1.4 run |
-| Planted faults | each caught | 8 of 8 caught (`faults`) | 68bc12d, release 1.4 run |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (32 checks), every project check passed | 68bc12d, release 1.4 run |
+| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 at 908 ps | +14.9 ps in `func` and `bist`, +5.5 ps in `capture` | 02316bc, release run |
+| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +803.5 ps | 02316bc, release run |
+| Hold at SS and FF, every mode | slack of at least 0 | +8.6 ps at FF, +26.9 ps at SS | 02316bc, release run |
+| Outline, pins, pin order, bump map | the 8000 grade's | unchanged (`frozen`, `pin-order-8000`) | 02316bc, release run |
+| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | 02316bc, release run |
+| Clock skew with macros | 80 ps | 43.8 ps at SS, 29.8 ps at FF | 02316bc, release run |
+| Static IR at the heavier workload's power | 2.4% per rail | 1.81% on VSS at 88.4 mW (2.23% by the project's solver) | 02316bc, release run |
+| SLVT share | at most 35% of cells | 1.1% | 02316bc, release run |
+| Memory BIST on the final netlist | passes at 908 ps and names a failing macro | passes, names each of the 11 | 02316bc, release run |
+| Coverage and mutants | 90% of lines and branches; the sign-off command's draw | 99.8%, 98.5%; 29 of 30, 19 of 20 | 02316bc, release run |
+| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.87 ps at most | 02316bc, release run |
+| Hand-off kit | each committed view equal to the fresh build | 21 of 21 views equal (`rebuilt`); 3 of 3 large views at their manifest MD5 | 02316bc, release run |
+| Planted faults | each caught | 8 of 8 caught (`faults`) | 02316bc, release run |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (32 checks), every project check passed | 02316bc, release run |
 
 ### Derivative 2:1
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| Outline | core aspect 1.96 to 2.04, core area 30,100 to 30,800 um2 | 246.672 x 123.120 um, aspect 2.0035, 30,370.3 um2 (`goals`) | d4cb901, release 1.4 run |
-| Synthesized cells | at most 100,000 | 58,588 | d4cb901, release 1.4 run |
-| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 | +42.1 ps | d4cb901, release 1.4 run |
-| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +804.2 ps | d4cb901, release 1.4 run |
-| Hold at SS and FF, every mode | slack of at least 0 | +6.7 ps at FF, +30.4 ps at SS | d4cb901, release 1.4 run |
-| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | d4cb901, release 1.4 run |
-| Clock skew with macros | 80 ps; `reg_clk` within 20 ps of the mean `core_clk` insertion | 43.4 ps at SS, 27.3 ps at FF; +11.3 ps | d4cb901, release 1.4 run |
-| Static IR at the heavier workload's power | 2.4% per rail | 1.94% on VSS at 80.5 mW (1.00% by the project's solver on concurrent BIST) | d4cb901, release 1.4 run |
-| SLVT share | at most 35% of cells | 0% | d4cb901, release 1.4 run |
-| Scan | 16 chains within 1% of the average, scan wire under 4% | 804 to 805 flops, 16 lockup latches, 3.44% | d4cb901, release 1.4 run |
-| Memory BIST on the final netlist | passes and names a failing macro | passes, names each of the 11 | d4cb901, release 1.4 run |
-| Coverage and mutants | 90% of lines and branches; the sign-off command's draw | 99.8%, 98.6%; 29 of 30, 19 of 20 | d4cb901, release 1.4 run |
-| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.92 ps at most | d4cb901, release 1.4 run |
-| Hand-off kit | each committed view equal to the fresh build | 22 of 22 (`rebuilt`), the cover abstract and the grid's feed points among them | d4cb901, release 1.4 run |
-| Planted faults | each caught | 8 of 8 caught (`faults`) | d4cb901, release 1.4 run |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 checks), every project check passed; its figures recorded first by the record run | d4cb901, release 1.4 run |
-
-The derivative's figures were recorded first by its "record run", `signoff
-run signoff/fujairah_its_2to1.toml --record` on the build of its second
-layout, and its release run gave the same figures. A "release 1.4 run" is
-`make signoff ... SIGNOFF_ARGS=--release` of that grade or derivative from a
-clean clone of the named commit beside the locked limits, with
-an empty build folder. The run record "Derivative 2:1", section "Release
-runs", quotes their reports, and the records of releases 1.0 to 1.3 hold the
-earlier tables and history.
+| Outline | core aspect 1.96 to 2.04, core area 30,100 to 30,800 um2 | 246.240 x 123.120 um, aspect 2.000, 30,317.1 um2 (`goals`) | 3084697, release run |
+| Synthesized cells | at most 100,000 | 57,693 | 3084697, release run |
+| Setup at SS, `func`, `capture`, `bist` | slack of at least 0 | +34.0 ps in each | 3084697, release run |
+| Setup at SS, `shift` at 200 MHz | slack of at least 0 | +786.4 ps | 3084697, release run |
+| Hold at SS and FF, every mode | slack of at least 0 | +3.3 ps at FF, +23.8 ps at SS | 3084697, release run |
+| All-hit latency and throughput | at most 7 cycles; at least 1000 per 1,000 cycles | 5 cycles; 1000 | 3084697, release run |
+| Clock skew with macros | 80 ps; `reg_clk` within 20 ps of the mean `core_clk` insertion | 35.9 ps at SS, 22.0 ps at FF; +2.1 ps at SS, +4.7 ps at FF | 3084697, release run |
+| Static IR at the heavier workload's power | 2.4% per rail | 1.89% on VSS at 80.6 mW (1.73% by the project's solver) | 3084697, release run |
+| SLVT share | at most 35% of cells | 0% | 3084697, release run |
+| Scan | 16 chains within 1% of the average, scan wire under 4% | 804 to 805 flops, 16 lockup latches, 3.49% | 3084697, release run |
+| Memory BIST on the final netlist | passes and names a failing macro | passes, names each of the 11 | 3084697, release run |
+| Coverage and mutants | 90% of lines and branches; the sign-off command's draw | 99.8%, 98.6%; 29 of 30, 19 of 20 | 3084697, release run |
+| Timing models against flat timing | within 1.0 ps, all modes at SS and FF | 0.66 ps at most | 3084697, release run |
+| Hand-off kit | each committed view equal to the fresh build | 22 of 22 (`rebuilt`), the cover abstract and the grid's feed points among them; 3 of 3 large views at their manifest MD5 | 3084697, release run |
+| Planted faults | each caught | 8 of 8 caught (`faults`) | 3084697, release run |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 checks), every project check passed | 3084697, release run |
 
 ## Hand-off kit
 
-`kit/grade_8000/` (release 1.1), `kit/grade_8800/` (the speed grade) and
+`kit/grade_8000/` (the 8000 grade), `kit/grade_8800/` (the speed grade) and
 `kit/derivative_2to1/` hold the cover abstract (the pins, `VDD` and `VSS` on
 their M9 straps, and an obstruction over every layer the block uses, about
 220 kB), the timing model of each mode at SS and FF, the stand-alone
@@ -139,6 +136,15 @@ and the step each one runs. The test command, which CI runs, is:
 `SIGNOFF_ARGS=--record` writes the run table `runs/signoff.csv`. Build output
 goes to `build/`, which may be a link to a larger disk.
 
+`eco/` keeps the scripts of the earlier layouts that the release 1.5
+layouts no longer need: the netlist patch of release 1.1 (the saturating
+counters patched into the release 1.0 layout), its sign-off configuration
+and MD5s, and the setup swap that made the speed grade's release 1.2 from
+it. They are outside the build and CI, and run at commit ddda70c, where they
+stood in `flow/` and `signoff/`: `make signoff` there builds release 1.0 and
+patches it, and `SIGNOFF_RUN=fujairah_its_8800` repairs that layout for the
+speed grade.
+
 Other targets build single stages (`synth`, `place`, `cts`, `route`,
 `final`, `ci-flow`, `equivalence`) or run one project check: `clock-report-final`,
 `clock-structure`, `floorplan-final`, `slvt-final`, `scan-wire`,
@@ -157,21 +163,31 @@ Nothing is open in `signoff/pending`. These are known limits of what was run:
 - The GDS, netlist and parasitics are not committed; the kit holds their
   MD5s, which every sign-off build is compared with.
 - The model comparison takes each port's worst setup and hold slack. A
-  difference in an arc that does not set a port's worst slack is not seen
-  (the `bist` and `func` models differ by 9.9 ps at `cmd_valid` and compare
-  alike).
+  difference in an arc that does not set a port's worst slack is not seen.
 - On the strip the project's IR solver reads VSS 23% above the sign-off
-  command's, from the way each spreads a macro's current, and keeps the
-  higher figure. On the derivative, whose macros have M5 straps of their own,
-  the two agree within 8%.
-- The derivative's worst IR point is VSS at the north-east corner (1.94%),
-  whose nearest bump is VDD; the chip must keep the bump map of the
-  integration notes.
+  command's (2.03% against 1.65% in the 8000 grade's release run), from the
+  way each spreads a macro's current, and keeps the higher figure. On the
+  derivative, whose macros have M5 straps of their own, the two agree within
+  10%.
+- The derivative's worst IR point is VSS at the residency way in the
+  north-east corner (1.89%), whose nearest bump is VDD. The chip must keep
+  the bump map of the integration notes.
 - The locked bench misses two planted hazards (a second doorbell, and
   `msi_ready` open in a core reset at 908 ps); two directed tests of the
   project catch them. One slot and one lockup latch were planted.
-- The grade's reset paths in `capture` pass with +3.3 ps, on the project's
-  own one-period bound.
+- The locked bench does not see three of the four port faults that release
+  1.5 mends (the refused descheduled update, the AXI transfer in a core
+  reset and the TAP's late update), and it accepts a pending line written
+  back after a failed read. The directed tests `deschedule-ack`,
+  `axi-core-reset`, `fetch-error-kept` and `tap-update-edge` are what catch
+  them, and `check-port-faults-fail` plants each fault back to show it.
+- The TAP's instruction register has no port of its own, so
+  `tap-update-edge` watches it and the BIST start bit inside the TAP.
+- A memory error that repeats on every read of one pending line holds that
+  line in its fetch, so the resident flush and a BIST drain wait for it until
+  a core reset. A single failed read is fetched again and passes.
+- The speed grade's reset path in `capture`, from `core_rst_n` to
+  `fwd_active`, passes with +5.5 ps, on the project's own one-period bound.
 - The DRC deck runs on 72 of the die's 360 windows, and 14 rules that stock
   blocks break too are not judged. ASAP7 has no LVS deck, and the SRAMs are
   black boxes with typical timing only.
@@ -179,10 +195,15 @@ Nothing is open in `signoff/pending`. These are known limits of what was run:
   points rest on random cycles. No ATPG patterns exist.
 - The `ID` register reads 0x49545301 in every release, grade and the
   derivative.
-- In the derivative, the TAP's 76 flip-flops were placed west of the strip
-  under the pending buffer, towards the BIST controller, since the placer
-  has no region constraint. The strip holds only port buffers.
-- The cover abstract's M9 obstruction covers 3.7% of the block: the spacing
+- In the derivative, the TAP's 76 flip-flops were placed at x 126 to 168 um
+  and y 19 to 35 um, towards the BIST controller, and not in the strip by
+  the east edge that holds the TAP's pins, since the placer has no region
+  constraint.
+- On the strip the router left one wire end 13 nm short of its via, and
+  counted the net as joined. The routed ECO stage traces every net, extends
+  such an end to its via, and fails if a net stays open.
+- The cover abstract's M9 obstruction covers 3.7% of the strip and 2.7% of
+  the derivative: the spacing
   rule of the 1.6 um supply straps leaves no room for it in the 1.12 um gaps
   between them, which no wire fits either.
 
